@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it, and each fault shown with a failing case is a row below, with its
+severity, the fix now in the plan and the bench run or check that covers it.
+DR1 to DR12 come from the first review and R1 to R5 from the second, which
+took the fixed plan through partial transfers, ordered reads and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 10 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A requester gets the bridge's early DBIDResp for ordered write W1
+       and sends ordered write W2, the far side retries W1 and accepts W2,
+       and W2 reaches the endpoint first.
+     - serious
+     - A write with Order set gets its DBIDResp only when the far side's is
+       forwarded, and an ordered read gets the far side's ReadReceipt.
+     - ``ordered``
+   * - DR2
+     - Two far homes each retry a request with credit type 0, and a grant
+       from one reissues the other's request without a reserved credit.
+     - serious
+     - The far side is one retry domain whose link agent sends every
+       RetryAck and PCrdGrant, stated as an integration requirement.
+     - ``grants``, message model
+   * - DR3
+     - Chunks that each carry a write's Comp and a read beat of another tag
+       need two reverse-map lookups a cycle, so by the third chunk a Comp
+       misses the 5-cycle bound and the backlog grows.
+     - serious
+     - Responses are remapped from a 128-entry flop response table indexed
+       by line, and the reverse map serves the data slot alone. A second map
+       macro was not taken, because the SRAM count is fixed at ten.
+     - ``responses``
+   * - DR4
+     - With the write beats of two requesters interleaved, the mesh write
+       wins the macro that the next link beat needs, and the data slot runs
+       at 0.83 to 0.91 of a beat per cycle.
+     - serious
+     - Each cycle the link read takes any beat of any released line whose
+       macro is free, so beats of different lines interleave on the link.
+     - ``workload``
+   * - DR5
+     - A packer that alternates request-only and data-only chunks scores
+       the peak figure while moving half the traffic.
+     - moderate
+     - The figure takes the lowest of four per-cycle rates: mesh requests,
+       mesh write beats, beats sent and beats received.
+     - ``workload``
+   * - DR6
+     - After a core reset alone the mesh still holds credits from before
+       it, the bridge hands them out again, and the mesh overruns the
+       ingress queues, while the bridge's own transmit credits are lost.
+     - serious
+     - The mesh port carries the CHI link activation handshake in each
+       direction, and the bridge's link layer starts in STOP after a reset.
+     - ``core_reset``
+   * - DR7
+     - After a core reset a new read takes tag 0 while the old tag 0 is
+       still live on the far die, and the old CompData goes to the new
+       requester. Banked grants are lost as well.
+     - serious
+     - After a core reset the bridge sends a link reset marker and drops
+       received chunks until the far side returns it, having retired every
+       tag and released its reserved credits.
+     - ``core_reset``, message model
+   * - DR8
+     - A fabric reset alone makes the core load the reset defaults in
+       mid-traffic, and a core reset alone leaves the core on defaults while
+       reads return the programmed values.
+     - serious
+     - Every register lives in the core domain, and each AHB-Lite access
+       crosses by handshake.
+     - ``fabric_reset``, ``core_reset``
+   * - DR9
+     - The ports take chunks and return credits for three core edges after
+       ``rst_core_n`` falls, a reset between edges or with the clock stopped
+       can be missed, and an AHB-Lite access waits through the whole core
+       reset.
+     - moderate
+     - The reset synchronizers catch the reset asynchronously, so a reset
+       between edges or with the clock stopped is never missed, and the
+       domain's reset gates the port handshake outputs, so no port transfers
+       while the logic behind it is in reset (R5 gives the final form). The
+       core's reset state is synchronized into ``clk_fabric`` so that an
+       access during it ends with ERROR.
+     - ``core_reset``, four-state reset simulation
+   * - DR10
+     - A 90 ps flop overhead holds only for SLVT scan flops and the clock
+       path derate was left out, so a 780 ps stage fails even at 0.980 ns.
+     - serious
+     - The stage budget is about 720 ps at 0.943 ns with LVT scan flops and
+       derate on data and clock.
+     - placed timing run
+   * - DR11
+     - A 128-bit request flit and its valid bit do not fit a 128-bit slot.
+     - moderate
+     - The link request replaces SrcID and TxnID with the 8-bit tag and
+       fits in 127 bits below the slot's valid bit.
+     - ``partial``
+   * - DR12
+     - M8 runs parallel to the rails, so an M8 strap reaches only the rails
+       beneath it and most rails are left unconnected.
+     - moderate
+     - The rails are fed by via stacks from the vertical M9 straps at every
+       crossing with a rail of the same net, and M8 ties the M9 straps
+       together.
+     - signoff grid and ir checks
+   * - R1
+     - A partial write (Size 5 or less) sends one beat, but the plan waited
+       for two beats of every write, so its data was never released and its
+       tag never freed.
+     - serious
+     - Fixed in the plan. A request with Size <= 5 moves exactly one beat
+       with DataID = {Addr[5], 1'b0}, and Size 6 moves two. Data release and
+       the tag's free count the beats from Size.
+     - ``partial``
+   * - R2
+     - An ordered read whose CompData beats all arrive before its
+       ReadReceipt has its tag freed on the last beat, so the ReadReceipt
+       meets a free tag, is dropped, and the requester waits for it.
+     - serious
+     - Fixed in the plan. Tag and line of an ordered read are freed only
+       after both its ReadReceipt and every CompData beat have been
+       forwarded, in either order.
+     - ``ordered``
+   * - R3
+     - After a core reset alone the mesh's side of the link still runs
+       with its old credits, and the bridge, starting in STOP, sees
+       ``mesh_rxlinkactivereq`` still high and acknowledges it at once, so
+       the overrun of DR6 comes back.
+     - serious
+     - Integration requirement that the mesh's side of this link, credits
+       included, is reset whenever ``rst_core_n`` is asserted. The bridge
+       holds each direction in STOP until ``mesh_rxlinkactivereq`` and
+       ``mesh_txlinkactiveack`` have been seen low, then runs the
+       activation handshake.
+     - ``core_reset``
+   * - R4
+     - After a core reset the far side still waits for write beats that the
+       bridge lost, so those tags never retire, the far side never returns
+       the marker, and the link stays down.
+     - serious
+     - Integration requirement that on the marker the far link agent itself
+       supplies every write beat it still awaits as cancelled data, so that
+       every tag retires, and then returns the marker. The bridge keeps the
+       mesh link in STOP until the marker is back.
+     - ``core_reset``
+   * - R5
+     - With the ports gated straight from the asynchronous synchronizer
+       stage, a reset that falls just before an edge reaches the handshake
+       outputs and thousands of synchronous reset inputs on an untimed path,
+       so a credit or valid can drop inside the partner's setup window.
+     - moderate
+     - Fixed in the plan. Two plain flops follow the two asynchronous ones,
+       and only the last one's output resets the domain and gates the port
+       handshake outputs. The reset is still caught between edges and with
+       the clock stopped, and ``test_mode`` selects the raw pin.
+     - ``core_reset``, four-state reset simulation
+
+Two smaller points went into the plan without a row. The reverse map's
+model states what a read returns when the same word is written in the same
+cycle (the old word). The 7-cycle reissue bound counts from the RetryAck
+when its grant arrived first.

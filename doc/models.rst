@@ -1,0 +1,274 @@
+Protocol models
+===============
+
+Retry and replay are the bridge's main job, so the protocol was
+model-checked before the tracker's RTL was written. Two Murphi models stand
+in ``model/``. The message model covers what crosses the mesh port and the
+link. The tracker pipeline model covers the grant path cycle by cycle. Both
+are kept at the smallest size at which requests collide.
+
+Running the models
+------------------
+
+The models need the Rumur model checker (Debian package ``rumur``). Rumur
+writes a C verifier, which is compiled with ``-O2 -mcx16`` and run with two
+threads. Every generated file goes to ``build/model/``.
+
+.. code-block:: sh
+
+   make -C model          # both models, fails if either finds an error
+   make -C model broken   # every fault switch, fails if one is not caught
+
+``make -C model`` prints each model's state count and run time and ends
+with ``PASS`` or ``FAIL`` for each. A model that runs past 300 s fails. The
+models are not part of CI.
+
+Message model
+-------------
+
+``model/messages.m`` has two requesters with two transaction IDs each, the
+bridge with two tags and two lines, and the far side as one link agent that
+issues every RetryAck and PCrdGrant of two credit types. Each direction of
+the link is an ordered queue of two chunks. A requester may send a read or
+a write, ordered or not, of one or two beats. The far side may accept or
+retry each first issue, may send a PCrdGrant before the RetryAck that it
+belongs to, and sends the responses of an accepted request in any order
+that CHI allows (ReadReceipt before or after the CompData beats). A core
+reset may hit the bridge at any time while the link is up. It discards the
+bridge's tags, lines and banked credits and the requesters' transactions,
+and the bridge then sends the link reset marker and drops every received
+chunk until the far side returns it.
+
+Any message that arrives in a state that does not expect it ends the run
+with an error. The model checks:
+
+- ownership: a transaction never holds two tags that still expect a
+  response, a line never has two owners, and the far side never receives a
+  new request on a tag that it still holds;
+- data: every forwarded response belongs to the transaction that owns the
+  tag, and nothing from before a core reset is forwarded;
+- order: an ordered request never reaches the far endpoint ahead of an
+  older ordered request of the same requester;
+- credits: a reissue always carries a credit that the far side granted, of
+  the type that it retried;
+- deadlock: from every reachable state all requests can complete and the
+  link can drain (Rumur ``liveness``).
+
+Tracker pipeline model
+----------------------
+
+``model/tracker_pipeline.m`` steps the grant path one clock edge at a time
+with three tracker entries and two credit types. Each step chooses the
+received response (RetryAck, PCrdGrant, a completion or none), whether a
+request asks for a tag, ``d2d_tx_ready``, and the far side's answer to the
+first issue that leaves. The registers follow the grant column of the
+pipeline table in the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register in the model
+   * - 1
+     - ``rx``, the response at the receive pins
+   * - 2
+     - ``tracker_in``, grant type and valid beside the tracker
+   * - 3
+     - reissue queue entry, written with the winner as its waiting bit is
+       cleared
+   * - 4
+     - ``store_address``, the request store address
+   * - 5
+     - ``store_data``, the request read out with AllowRetry clear
+   * - 6
+     - ``transmit``, the chunk at the transmit pins, with ``skid`` behind it
+
+The tables are the per-entry waiting bit and credit type, a banked credit
+counter per type, the round-robin pointer per type, the reissue queue
+(three entries) and the tag free list. The only stall is the transmit ready
+stall. The transmit and skid registers are the only ones that
+``d2d_tx_ready`` enables, and the stages above them move only while the
+skid register is empty. A reissue takes the request slot ahead of a first
+issue. There are no bypasses.
+
+The model checks that a grant never picks an entry twice, that no grant is
+lost (for each type the grants owed, in flight and banked always equal the
+retried entries not yet picked), that each reissue reaches the transmit
+pins within 7 cycles of its grant (or of its RetryAck when the grant was
+banked) while ``d2d_tx_ready`` stays high, that the free list never hands
+out a tag still in use, that the reissue queue never overflows, and that
+every request can complete.
+
+Results
+-------
+
+Both models pass. The figures below were measured with ``make -C model``
+on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - run time
+   * - messages
+     - 2,267,409
+     - 8,389,284
+     - 187 s
+   * - tracker_pipeline
+     - 314,841
+     - 11,302,896
+     - 179 s
+
+``make -C model broken`` turns on one fault switch at a time and expects
+each run to find an error. Each error is found within 10 s of checking, and
+the whole target takes about 2 minutes, most of it compiling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - fault
+     - error reported
+   * - ``FAULT_FREE_BEFORE_RECEIPT``
+     - an ordered read is freed after its CompData, before its ReadReceipt
+     - tag reused while the far side holds it
+   * - ``FAULT_EARLY_ORDERED_DBID``
+     - an ordered write gets the bridge's own DBIDResp
+     - ordered request reached the endpoint ahead of an older one
+   * - ``FAULT_NO_MARKER_WAIT``
+     - the bridge takes requests at once after a core reset
+     - tag reused while the far side holds it
+   * - ``RESET_WHILE_WAITING``
+     - a second core reset while the marker is still out
+     - marker returned while the link is up
+   * - ``FAULT_LATE_CLEAR``
+     - the waiting bit is cleared one cycle after the pick
+     - invariant "a waiting entry is in use" failed
+   * - ``FAULT_FREE_WINS``
+     - a free and an allocation in one cycle keep only the free
+     - free list handed out a tag in use
+
+Counterexamples and their tests
+-------------------------------
+
+Each counterexample is written as an event sequence in ``tests/cases/`` so
+that the testbench can replay it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - case file
+     - bench run
+   * - A requester reuses a TxnID after Comp while the bridge still holds
+       the old tag for its write data. Found with the correct model, it
+       changed the ownership check (decision 1).
+     - ``model_txnid_reuse.txt``
+     - ``races``
+   * - An ordered write answered early lets the next ordered request (here
+       a read) reach the endpoint first.
+     - ``model_ordered_early_dbid.txt``
+     - ``ordered``
+   * - An ordered read freed after its CompData meets its late ReadReceipt
+       on a reused tag.
+     - ``model_receipt_after_data.txt``
+     - ``ordered``
+   * - A tag reused after a core reset meets the far side's late answer to
+       the old request.
+     - ``model_reset_tag_reuse.txt``
+     - ``core_reset``
+   * - Two core resets before the first marker returns leave a second
+       marker in flight (decision 6).
+     - ``model_marker_twice.txt``
+     - ``core_reset``
+   * - RetryAck and PCrdGrant of one type on consecutive cycles, with the
+       waiting bit cleared late, queue one entry twice.
+     - ``model_grant_after_retry.txt``
+     - ``grants``
+   * - A free and an allocation in one cycle lose the allocation's mark.
+     - ``model_free_and_allocate.txt``
+     - ``races``
+
+Decisions the specification must state
+--------------------------------------
+
+Writing the models forced the following choices. The RTL and the
+testbench follow them.
+
+1. A requester may reuse a TxnID as soon as it has its Comp and has sent
+   its write beats, or has every CompData beat and, for an ordered read,
+   the ReadReceipt. The bridge may still hold the old tag until the write
+   data leaves on the link. The reverse map and the response table can
+   therefore hold one SrcID and TxnID for two tags. Every response and data
+   beat is routed by tag alone, and a tag forwards nothing after its
+   completion.
+2. The requester's next ordered request may follow an ordered write only
+   after the forwarded far-side DBIDResp, whatever the kind of the next
+   request. The bridge sends no DBIDResp of its own for a write with Order
+   set.
+3. An ordered read keeps its tag and line until both its ReadReceipt and
+   every CompData beat have been forwarded, in either order. Any other read
+   is freed with its last beat.
+4. A grant that finds no entry waiting on its type is banked. A RetryAck
+   that finds a banked credit of its type takes it at once and sends the
+   entry straight to the reissue queue without setting its waiting bit. A
+   RetryAck is accepted only for a first issue. A DBIDResp, CompData or
+   ReadReceipt is not accepted for an entry that waits on a credit.
+5. Write data is released when the far side's DBIDResp has arrived and
+   every beat (one or two, from Size) is in. A write's tag is freed when
+   its Comp has been forwarded and its data sent.
+6. While the bridge waits for the returned marker it drops every received
+   chunk, PCrdGrants included, and takes no request. A returned marker that
+   arrives while the link is up is a protocol error, counted and dropped.
+   The bridge keeps nothing across a core reset, so it cannot tell the
+   marker of an earlier reset from its own. Integration must therefore
+   assert ``rst_core_n`` again only after STATUS[0] reads 1, or reset the
+   adapter's link with it.
+7. On the marker the far side drops every request that it has retried and
+   not yet seen reissued, together with the grants it owes for them,
+   supplies cancelled data for every write beat it still awaits, sends the
+   remaining responses of accepted requests and then returns the marker.
+8. The grant's winner has its waiting bit cleared at the pick edge, so a
+   grant of the same type on the next cycle cannot pick it again. Round
+   robin starts after the type's last winner.
+9. The tag free list applies a free and an allocation of the same cycle
+   together (next in-use vector is the old one with the freed tag cleared
+   and the allocated tag set). A tag freed in a cycle is allocated at the
+   earliest on the next cycle.
+10. The reissue queue is sized so that it can never refuse a winner. While
+    ``d2d_tx_ready`` is low every retried entry can be granted, and the
+    stages below the queue (store address, store data, transmit and skid)
+    hold only four of them, so the queue needs ``TRACKER_ENTRIES`` less four
+    entries at the least. At three entries the model cannot show this
+    (a two-entry queue passes as well), so the figure rests on the
+    argument, not on the model.
+11. Only the transmit and skid registers are enabled by ``d2d_tx_ready``.
+    The stages above them advance while the skid register is empty. The
+    skid register's chunk goes out before any other, then a reissue, then
+    a first issue. With the transmit side ready the model's reissue leaves
+    6 cycles after its grant, one less than the bound of 7.
+
+What the models leave out
+-------------------------
+
+The models are cut to these sizes to finish within five minutes each. They
+leave out:
+
+- tracker sizes above three entries and link tags above two, and more than
+  two requesters or two transaction IDs each;
+- CompDBIDResp and a Comp that comes before DBIDResp (the far side sends
+  DBIDResp, then Comp), dataless requests, and the local completion of
+  unsupported opcodes;
+- the mesh link layer, its credits and activation handshake, the AHB-Lite
+  registers and the packing of slots into chunks;
+- the response path and its 5-cycle bound, and stalls on
+  ``d2d_rx_valid`` (the pipeline model takes at most one response per
+  cycle and never stalls it);
+- in the pipeline model, a first issue more often than every second cycle,
+  since a new tag is taken only while the first-issue register is empty;
+- a second core reset before the marker has returned, which is checked
+  only with ``RESET_WHILE_WAITING`` and is excluded by decision 6;
+- a stale response after a reset that reuses a transaction ID, because a
+  single flag marks traffic from before the last reset.
