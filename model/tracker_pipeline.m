@@ -1,0 +1,401 @@
+-- Maltese-C2C tracker pipeline
+
+const
+  ENTRIES : 3;
+  TYPES : 2;
+  QUEUE_DEPTH : 3;
+  REISSUE_BOUND : 7;
+
+  -- Set by the broken target to show that each check can fail.
+  FAULT_LATE_CLEAR : false;
+  FAULT_FREE_WINS : false;
+
+type
+  entry_t : 0..ENTRIES-1;
+  ctype_t : scalarset(TYPES);
+  count_t : 0..ENTRIES;
+  edge_t : 0..REISSUE_BOUND+1;
+  op_t : enum { RETRY_ACK, PCRD_GRANT, COMP };
+  decision_t : enum { ACCEPT, RETRY };
+
+  -- response slot register
+  response_t : record
+    valid : boolean;
+    op : op_t;
+    tag : entry_t;
+    ctype : ctype_t;
+  end;
+
+  stage_t : record
+    valid : boolean;
+    tag : entry_t;
+    reissue : boolean;
+  end;
+
+  far_state_t : enum { F_IDLE, F_ACCEPTED, F_RETRY_OWED, F_RETRIED, F_REISSUED };
+
+var
+  -- tracker tables
+  used : array [entry_t] of boolean;
+  waiting : array [entry_t] of boolean;
+  wait_type : array [entry_t] of ctype_t;
+  bank : array [ctype_t] of count_t;
+  last_winner : array [ctype_t] of entry_t;
+  queue_count : 0..QUEUE_DEPTH;
+  queue : array [0..QUEUE_DEPTH-1] of entry_t;
+  late_clear : stage_t;
+
+  -- pipeline registers
+  rx : response_t;
+  tracker_in : response_t;
+  store_address : stage_t;
+  store_data : stage_t;
+  transmit : stage_t;
+  skid : stage_t;
+  first_issue : stage_t;
+
+  -- far side
+  far : array [entry_t] of far_state_t;
+  far_type : array [entry_t] of ctype_t;
+  owed : array [ctype_t] of count_t;
+
+  -- checks only
+  picked : array [entry_t] of boolean;
+  age : array [entry_t] of edge_t;
+  clean : boolean;
+
+procedure clear_stage(var s : stage_t);
+begin
+  undefine s;
+  s.valid := false;
+end;
+
+procedure clear_response(var s : response_t);
+begin
+  undefine s;
+  s.valid := false;
+end;
+
+-- winner joins the reissue queue
+procedure join_queue(e : entry_t; edge_clean : boolean);
+begin
+  assert !picked[e] "grant picked an entry twice";
+  assert queue_count < QUEUE_DEPTH "reissue queue overflow";
+  queue[queue_count] := e;
+  queue_count := queue_count + 1;
+  picked[e] := true;
+  if edge_clean then
+    age[e] := 3;
+  end;
+end;
+
+-- count grants held anywhere for one type
+function grants_held(c : ctype_t) : count_t;
+var n : count_t;
+begin
+  n := owed[c] + bank[c];
+  if rx.valid then
+    if rx.op = PCRD_GRANT then
+      if rx.ctype = c then
+        n := n + 1;
+      end;
+    end;
+  end;
+  if tracker_in.valid then
+    if tracker_in.op = PCRD_GRANT then
+      if tracker_in.ctype = c then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- count retried entries still owed a credit of one type
+function grants_needed(c : ctype_t) : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for e : entry_t do
+    if (far[e] = F_RETRY_OWED | far[e] = F_RETRIED) & !picked[e] then
+      if far_type[e] = c then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function reissue_path_empty() : boolean;
+begin
+  return queue_count = 0 & !store_address.valid & !store_data.valid & !skid.valid
+         & !(transmit.valid & transmit.reissue);
+end;
+
+-- entry still referenced anywhere
+function entry_live(e : entry_t) : boolean;
+begin
+  return far[e] != F_IDLE | waiting[e] | picked[e]
+         | (first_issue.valid & first_issue.tag = e)
+         | (transmit.valid & transmit.tag = e)
+         | (skid.valid & skid.tag = e);
+end;
+
+startstate
+begin
+  for e : entry_t do
+    used[e] := false;
+    waiting[e] := false;
+    undefine wait_type[e];
+    far[e] := F_IDLE;
+    undefine far_type[e];
+    picked[e] := false;
+    undefine age[e];
+  end;
+  for c : ctype_t do
+    bank[c] := 0;
+    owed[c] := 0;
+    last_winner[c] := ENTRIES-1;
+  end;
+  queue_count := 0;
+  for i : 0..QUEUE_DEPTH-1 do
+    undefine queue[i];
+  end;
+  clear_stage(late_clear);
+  clear_response(rx);
+  clear_response(tracker_in);
+  clear_stage(store_address);
+  clear_stage(store_data);
+  clear_stage(transmit);
+  clear_stage(skid);
+  clear_stage(first_issue);
+  clean := true;
+end;
+
+-- one clock edge with every input chosen
+ruleset op : op_t; e : entry_t; c : ctype_t; arrive : boolean;
+        allocate : boolean; ready : boolean; decision : decision_t; rc : ctype_t do
+  rule "clock edge"
+    -- far side may only send what it owes
+    (!arrive | op = RETRY_ACK & far[e] = F_RETRY_OWED
+             | op = PCRD_GRANT & owed[c] > 0
+             | op = COMP & (far[e] = F_ACCEPTED | far[e] = F_REISSUED))
+    -- keep one rule per distinct input
+    & (arrive | op = COMP & e = 0)
+    & (!arrive | op != PCRD_GRANT | e = 0)
+    & (decision = ACCEPT | transmit.valid & ready & !transmit.reissue)
+  ==>
+  var free_tag : entry_t;
+  var have_free : boolean;
+  var free_mask : array [entry_t] of boolean;
+  var alloc_mask : array [entry_t] of boolean;
+  var queue_pop : boolean;
+  var head : entry_t;
+  var winner : entry_t;
+  var found : boolean;
+  var edge_clean : boolean;
+  var candidate : entry_t;
+  begin
+    edge_clean := clean & ready;
+    for i : entry_t do
+      free_mask[i] := false;
+      alloc_mask[i] := false;
+    end;
+
+    -- transmit register hands its chunk to the adapter
+    if transmit.valid & ready then
+      if transmit.reissue then
+        assert far[transmit.tag] = F_RETRIED "reissue of an entry the far side did not retry";
+        far[transmit.tag] := F_REISSUED;
+        picked[transmit.tag] := false;
+        undefine age[transmit.tag];
+      else
+        assert far[transmit.tag] = F_IDLE "first issue of a tag the far side holds";
+        if decision = ACCEPT then
+          far[transmit.tag] := F_ACCEPTED;
+        else
+          far[transmit.tag] := F_RETRY_OWED;
+          far_type[transmit.tag] := rc;
+          owed[rc] := owed[rc] + 1;
+        end;
+      end;
+      clear_stage(transmit);
+    end;
+
+    -- reissue path into the request slot, skid register first
+    queue_pop := false;
+    if skid.valid then
+      if !transmit.valid then
+        transmit := skid;
+        clear_stage(skid);
+      end;
+    else
+      if store_data.valid then
+        if !transmit.valid then
+          transmit := store_data;
+        else
+          skid := store_data;
+        end;
+        clear_stage(store_data);
+      elsif first_issue.valid & !transmit.valid then
+        transmit := first_issue;
+        clear_stage(first_issue);
+      end;
+      store_data := store_address;
+      clear_stage(store_address);
+      if queue_count > 0 then
+        queue_pop := true;
+        head := queue[0];
+        store_address.valid := true;
+        store_address.tag := head;
+        store_address.reissue := true;
+      end;
+    end;
+    if queue_pop then
+      for i : 0..QUEUE_DEPTH-2 do
+        if i + 1 < queue_count then
+          queue[i] := queue[i + 1];
+        end;
+      end;
+      queue_count := queue_count - 1;
+      undefine queue[queue_count];
+    end;
+
+    -- check the grant-to-reissue bound at the pins
+    if transmit.valid & transmit.reissue then
+      if !isundefined(age[transmit.tag]) then
+        assert age[transmit.tag] + 1 <= REISSUE_BOUND "reissue later than the bound";
+      end;
+    end;
+
+    -- age every timed reissue in flight
+    for i : entry_t do
+      if !isundefined(age[i]) then
+        if ready & age[i] < REISSUE_BOUND + 1 then
+          age[i] := age[i] + 1;
+        else
+          undefine age[i];
+        end;
+      end;
+    end;
+
+    -- finish a waiting bit clear left from the last cycle
+    if late_clear.valid then
+      waiting[late_clear.tag] := false;
+      undefine wait_type[late_clear.tag];
+      clear_stage(late_clear);
+    end;
+
+    -- tracker takes the registered response
+    if tracker_in.valid then
+      switch tracker_in.op
+      case RETRY_ACK:
+        assert used[tracker_in.tag] & !waiting[tracker_in.tag] & !picked[tracker_in.tag] "RetryAck not expected";
+        if bank[tracker_in.ctype] > 0 then
+          bank[tracker_in.ctype] := bank[tracker_in.ctype] - 1;
+          join_queue(tracker_in.tag, edge_clean);
+        else
+          waiting[tracker_in.tag] := true;
+          wait_type[tracker_in.tag] := tracker_in.ctype;
+        end;
+
+      case PCRD_GRANT:
+        -- pick round-robin after the last winner
+        found := false;
+        for k : 1..ENTRIES do
+          candidate := (last_winner[tracker_in.ctype] + k) % ENTRIES;
+          if !found & waiting[candidate] then
+            if wait_type[candidate] = tracker_in.ctype then
+              winner := candidate;
+              found := true;
+            end;
+          end;
+        end;
+        if found then
+          if FAULT_LATE_CLEAR then
+            late_clear.valid := true;
+            late_clear.tag := winner;
+          else
+            waiting[winner] := false;
+            undefine wait_type[winner];
+          end;
+          last_winner[tracker_in.ctype] := winner;
+          join_queue(winner, edge_clean);
+        else
+          assert bank[tracker_in.ctype] < ENTRIES "banked credit overflow";
+          bank[tracker_in.ctype] := bank[tracker_in.ctype] + 1;
+        end;
+
+      case COMP:
+        assert used[tracker_in.tag] "completion for a free tag";
+        free_mask[tracker_in.tag] := true;
+      end;
+    end;
+
+    -- allocate the lowest free tag for a first issue
+    if allocate & !first_issue.valid then
+      have_free := false;
+      for i : entry_t do
+        if !have_free & !used[i] then
+          free_tag := i;
+          have_free := true;
+        end;
+      end;
+      if have_free then
+        assert !entry_live(free_tag) "free list handed out a tag in use";
+        alloc_mask[free_tag] := true;
+        first_issue.valid := true;
+        first_issue.tag := free_tag;
+        first_issue.reissue := false;
+      end;
+    end;
+
+    -- update the free list
+    for i : entry_t do
+      if FAULT_FREE_WINS & exists j : entry_t do free_mask[j] end then
+        used[i] := used[i] & !free_mask[i];
+      else
+        used[i] := (used[i] & !free_mask[i]) | alloc_mask[i];
+      end;
+    end;
+
+    -- shift the response registers
+    tracker_in := rx;
+    clear_response(rx);
+    if arrive then
+      rx.valid := true;
+      rx.op := op;
+      if op = PCRD_GRANT then
+        rx.ctype := c;
+        owed[c] := owed[c] - 1;
+      elsif op = RETRY_ACK then
+        rx.tag := e;
+        rx.ctype := far_type[e];
+        far[e] := F_RETRIED;
+      else
+        rx.tag := e;
+        far[e] := F_IDLE;
+        undefine far_type[e];
+      end;
+    end;
+
+    -- restart timing once the reissue path drains
+    if !ready then
+      clean := false;
+    elsif reissue_path_empty() then
+      clean := true;
+    end;
+  end;
+end;
+
+-- grants
+invariant "no grant is lost"
+  forall c : ctype_t do grants_held(c) = grants_needed(c) end;
+
+invariant "a waiting entry is in use"
+  forall e : entry_t do waiting[e] -> used[e] & !picked[e] end;
+
+-- deadlock
+liveness "every request completes"
+  forall e : entry_t do !used[e] & far[e] = F_IDLE end
+  & !first_issue.valid & !transmit.valid & queue_count = 0;
