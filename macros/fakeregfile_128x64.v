@@ -1,0 +1,32 @@
+// Two-port register file model
+
+module fakeregfile_128x64 (
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [6:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:127];
+
+  // write masked bits
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read at the edge that writes the same word returns the old word, because
+  // the write lands after every read of that edge.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,109 @@
+// Mesh link activation
+
+module c2c_mesh_link (
+  input  wire clk,
+  input  wire reset,
+  input  wire port_reset,
+  input  wire mesh_rxlinkactivereq,
+  input  wire mesh_txlinkactiveack,
+  output wire mesh_rxlinkactiveack,
+  output wire mesh_txlinkactivereq,
+  input  wire link_up,
+  input  wire credits_home,
+  output wire rx_link_run,
+  output wire tx_link_run
+);
+
+  localparam RX_STOP       = 2'd0;
+  localparam RX_RUN        = 2'd1;
+  localparam RX_DEACTIVATE = 2'd2;
+
+  localparam TX_STOP     = 2'd0;
+  localparam TX_ACTIVATE = 2'd1;
+  localparam TX_RUN      = 2'd2;
+
+  reg       rx_request;
+  reg       tx_acknowledge;
+  reg       mesh_stopped;
+  reg [1:0] rx_state;
+  reg [1:0] tx_state;
+
+  // register the mesh's handshake inputs
+  always @(posedge clk) begin
+    if (reset) begin
+      rx_request <= 1'b0;
+      tx_acknowledge <= 1'b0;
+    end
+    else begin
+      rx_request <= mesh_rxlinkactivereq;
+      tx_acknowledge <= mesh_txlinkactiveack;
+    end
+  end
+
+  // Hold both directions in STOP until the mesh has been seen stopped, since
+  // the mesh may still show the handshake of the link before the reset.
+  always @(posedge clk) begin
+    if (reset) begin
+      mesh_stopped <= 1'b0;
+    end
+    else if (!rx_request && !tx_acknowledge) begin
+      mesh_stopped <= 1'b1;
+    end
+  end
+
+  // receive direction
+  always @(posedge clk) begin
+    if (reset) begin
+      rx_state <= RX_STOP;
+    end
+    else begin
+      case (rx_state)
+        RX_RUN: begin
+          if (!rx_request) begin
+            rx_state <= RX_DEACTIVATE;
+          end
+        end
+        RX_DEACTIVATE: begin
+          if (credits_home) begin
+            rx_state <= RX_STOP;
+          end
+        end
+        default: begin
+          if (mesh_stopped && link_up && rx_request) begin
+            rx_state <= RX_RUN;
+          end
+        end
+      endcase
+    end
+  end
+
+  // transmit direction
+  always @(posedge clk) begin
+    if (reset) begin
+      tx_state <= TX_STOP;
+    end
+    else begin
+      case (tx_state)
+        TX_ACTIVATE: begin
+          if (tx_acknowledge) begin
+            tx_state <= TX_RUN;
+          end
+        end
+        TX_RUN: begin
+          tx_state <= TX_RUN;
+        end
+        default: begin
+          if (mesh_stopped && link_up) begin
+            tx_state <= TX_ACTIVATE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign rx_link_run = (rx_state == RX_RUN);
+  assign tx_link_run = (tx_state == TX_RUN);
+  assign mesh_rxlinkactiveack = (rx_state != RX_STOP) & ~port_reset;
+  assign mesh_txlinkactivereq = (tx_state != TX_STOP) & ~port_reset;
+
+endmodule

@@ -1,0 +1,64 @@
+// Reset synchronizer
+
+module c2c_reset_sync #(
+  parameter PORT_COPY = 1
+) (
+  input  wire clk,
+  input  wire reset_n_in,
+  input  wire test_mode,
+  output wire reset,
+  output wire port_reset
+);
+
+  wire release_n;
+  wire hold;
+  reg  stage3;
+  reg  stage4;
+
+  // Assert at once, release on the clock. QN of the first flop is forced low
+  // by SETN and rises one edge after release; the second flop is forced high
+  // by RESETN and falls one edge later, so it is an active-high reset.
+  DFFASRHQNx1_ASAP7_75t_L u_stage1 (
+    .CLK    (clk),
+    .D      (1'b0),
+    .SETN   (reset_n_in),
+    .RESETN (1'b1),
+    .QN     (release_n)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_L u_stage2 (
+    .CLK    (clk),
+    .D      (release_n),
+    .SETN   (1'b1),
+    .RESETN (reset_n_in),
+    .QN     (hold)
+  );
+
+  // retime for distribution
+  always @(posedge clk) begin
+    stage3 <= hold;
+    stage4 <= stage3;
+  end
+
+  // bypass in test mode
+  assign reset = test_mode ? ~reset_n_in : stage4;
+
+  // Build the last stage twice where ports are gated, so that the gating does
+  // not wait on the domain's reset tree. The copy stays out of the test-mode
+  // mux, which would not fit the port budget, and the scan chain controls it.
+  generate
+    if (PORT_COPY) begin : g_port_copy
+      reg stage4_port;
+
+      always @(posedge clk) begin
+        stage4_port <= stage3;
+      end
+
+      assign port_reset = stage4_port;
+    end
+    else begin : g_no_port_copy
+      assign port_reset = stage4;
+    end
+  endgenerate
+
+endmodule
