@@ -1,0 +1,32 @@
+# Tool commands of the flow: gatesyn (synthesis), laypnr (place and route), eqcheck (equivalence)
+
+LAYOUT_THREADS := 8
+
+# Versions, folded into the content stamps so that a new release redoes its stages
+SYNTHESIS_VERSION := gatesyn --version
+LAYOUT_VERSION := laypnr --version
+
+# $(call synthesize,NETLIST,REPORTS,STAGES,LOG,SOURCES)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(5) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+# $(call layout,SCRIPT,LOG): run one stage script; a Tcl error ends it with a non-zero status
+layout = laypnr -exit -no_init -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null 2>&1 || { grep -v ODB-0227 $(2) | tail -20; exit 1; }
+
+# $(call layout_check,SCRIPT,LOG): a check script, which reports as it runs
+layout_check = laypnr -exit -no_init -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null 2>&1; status=$$?; grep '^Check' $(2); exit $$status
+
+# Equivalence of the placed netlist with the RTL. eqcheck refuses inputs in its working folder and
+# paths through links, so it runs in the real build folder with its inputs one folder below.
+EQCHECK_DIR = $(realpath $(FLOW))/eqcheck
+EQCHECK_BUDGET_S := 900
+
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_place.odb
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top maltese_c2c $$(tclsh tools/eqcheck_job.tcl libraries) --remove-port scan_out \
+	  --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(sort $(wildcard $(FLOW)/rtl/*.v)) > $(LOGS)/eqcheck_ref.log 2>&1
+	EQCHECK_DB=$(RESULTS)/3_place.odb EQCHECK_NETLIST=$(EQCHECK_DIR)/in/net.v \
+	  laypnr -exit -no_init -log $(LOGS)/eqcheck_netlist.log tools/eqcheck_netlist.tcl > /dev/null 2>&1
+	tclsh tools/eqcheck_job.tcl job $(realpath $(FLOW))/synth_stages $(EQCHECK_BUDGET_S) > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/eqcheck.log 2>&1; status=$$?; \
+	  tail -5 $(realpath $(LOGS))/eqcheck.log; exit $$status
