@@ -1,0 +1,92 @@
+# Maltese-C2C
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+FLOW := build/flow
+RESULTS := $(FLOW)/results
+REPORTS := $(FLOW)/reports
+LOGS := $(FLOW)/logs
+STAMPS := $(FLOW)/stamps
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export RESULTS_DIR := $(abspath $(RESULTS))
+export REPORTS_DIR := $(abspath $(REPORTS))
+
+RTL := $(sort $(wildcard rtl/*.v))
+SETTINGS := $(sort $(wildcard flow/settings/*.tcl))
+
+include tools/tools.mk
+
+.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-fails early image FORCE
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_1_floorplan.odb
+pdn: $(RESULTS)/2_2_pdn.odb
+place: $(RESULTS)/3_place.odb
+
+# Flow through global placement, held to the floorplan and scan targets and proved against the RTL
+ci-flow: place check-floorplan check-floorplan-fails equivalence
+	@echo "Placed layout for the early sign-off run: $(RESULTS)/3_place.def"
+
+# Content stamps. A stamp is rewritten only when the hash of its inputs and tool version changes,
+# so a stage is redone when the content of what it reads changes, whatever the file dates say.
+define content_stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D) $(RESULTS) $(REPORTS) $(LOGS)
+	@{ $(3); sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc flow/settings/platform.tcl,$(SYNTHESIS_VERSION)))
+$(eval $(call content_stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.tcl flow/checks.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,pdn,$(RESULTS)/2_1_floorplan.odb flow/pdn.tcl flow/checks.tcl $(SETTINGS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,place,$(RESULTS)/2_2_pdn.odb flow/place.tcl flow/checks.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION)))
+
+# Stages. Synthesis reads a copy of the RTL, which the equivalence check reads too, so that both
+# see the same text even where rtl/ changes during a run.
+SYNTH_RTL = $(addprefix $(FLOW)/rtl/,$(notdir $(RTL)))
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.sha256
+	rm -rf $(FLOW)/rtl && mkdir -p $(FLOW)/rtl && cp $(RTL) $(FLOW)/rtl/
+	$(call synthesize,$@,$(REPORTS),$(FLOW)/synth_stages,$(LOGS)/1_synth.log,$(SYNTH_RTL))
+	@grep -h "FLOW-040" $(LOGS)/1_synth.log
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call layout,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
+	@grep -h "^Floorplan:" $(LOGS)/2_1_floorplan.log | grep -v " at "
+
+$(RESULTS)/2_2_pdn.odb: $(STAMPS)/pdn.sha256
+	$(call layout,flow/pdn.tcl,$(LOGS)/2_2_pdn.log)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha256
+	$(call layout,flow/place.tcl,$(LOGS)/3_place.log)
+	@grep -h "^Scan:" $(LOGS)/3_place.log
+	@cat $(REPORTS)/3_place_summary.txt
+
+$(RESULTS)/3_place.def $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
+
+# Floorplan and scan targets on the placed layout, and the same check seen to fail on faults
+check-floorplan: $(RESULTS)/3_place.def
+	CHECK_DEF=$(RESULTS)/3_place.def $(call layout_check,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
+
+check-floorplan-fails: $(RESULTS)/3_place.def
+	@if ( CHECK_DEF=$(RESULTS)/3_place.def CHECK_FAULTS=tests/cases/floorplan_faults.tcl \
+	    $(call layout_check,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_faults.log) ); then \
+	  echo "check_floorplan passed a layout with faults"; exit 1; fi
+	@for check in utilization aspect halo pins macros chains layers taps; do \
+	  grep -q "^Check $$check: FAIL" $(LOGS)/check_floorplan_faults.log || \
+	    { echo "check_floorplan missed the fault in $$check"; exit 1; }; done
+	@echo "check_floorplan failed on every fault, as it should"
+
+# Early sign-off on the placed layout
+early: $(RESULTS)/3_place.def
+	signoff run signoff/maltese_c2c.toml --early $(RESULTS)/3_place.def
+
+# Picture of the placed layout
+image: doc/images/placed.png
+
+doc/images/placed.png: $(RESULTS)/3_place.def scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1

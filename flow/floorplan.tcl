@@ -1,0 +1,215 @@
+# Floorplan, pins, macros, taps and scan swap
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings/platform.tcl
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/checks.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# Read the design
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [corner_liberty SS {LVT RVT SLVT}] { read_liberty $lib }
+read_verilog $results/1_synth.v
+link_design maltese_c2c
+read_constraints $flow_dir/../constraints/func.sdc
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Find the area that cells and macros will take once the flops carry scan
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[dict exists $scan_swap $name]} {
+    set master [[ord::get_db] findMaster [dict get $scan_swap $name]]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# Size the core
+set site_width 0.054
+set row_height 0.270
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_width [expr {sqrt($core_area * $core_aspect)}]
+  set core_height [expr {sqrt($core_area / $core_aspect)}]
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the pins
+proc port_bits {base} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {$name eq $base} {
+      return [list $name]
+    }
+    if {[regexp "^[string map {[ \\[ ] \\]} $base]\\\[(\\d+)\\\]$" $name -> index]} {
+      lappend bits [list $index $name]
+    }
+  }
+  if {![llength $bits]} {
+    error "no port $base"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
+}
+
+proc track_grid {layer direction} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$direction eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  list [expr {$origin / 1000.0}] [expr {$step / 1000.0}]
+}
+
+set north_bits [concat {*}[lmap port $north_pins { port_bits $port }]]
+set north_first [expr {$core_margin + 0.5}]
+set north_last [expr {$core_margin + $core_width - 0.5}]
+set north_pitch [expr {($north_last - $north_first) / ([llength $north_bits] - 1)}]
+puts [format "Floorplan: %d north pins, %.3f um apart" [llength $north_bits] $north_pitch]
+set index 0
+foreach pin $north_bits {
+  set layer [lindex $north_pin_layers [expr {$index % 2}]]
+  lassign [track_grid $layer x] origin step
+  set x [expr {$origin + round(($north_first + $index * $north_pitch - $origin) / $step) * $step}]
+  set length [dict get $pin_length $layer]
+  place_pin -pin_name $pin -layer $layer -location [list $x [expr {$die_height - $length / 2}]] \
+    -pin_size [list [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}] $length]
+  incr index
+}
+
+# West pins run from the north corner down to the top of the macro row.
+set macro_top 0.0
+foreach master $macro_masters {
+  set height [expr {[[[ord::get_db] findMaster $master] getHeight] / double($dbu)}]
+  set macro_top [expr {max($macro_top, $height)}]
+}
+set west_bits [concat {*}[lmap port $west_pins { port_bits $port }]]
+set west_first [expr {$core_margin + $core_height - 0.5}]
+set west_last [expr {$core_margin + $macro_top + [lindex $macro_halo 1] + 2.0}]
+set west_pitch [expr {($west_first - $west_last) / ([llength $west_bits] - 1)}]
+puts [format "Floorplan: %d west pins, %.3f um apart" [llength $west_bits] $west_pitch]
+set index 0
+foreach pin $west_bits {
+  set layer [lindex $west_pin_layers [expr {$index % 2}]]
+  lassign [track_grid $layer y] origin step
+  set y [expr {$origin + round(($west_first - $index * $west_pitch - $origin) / $step) * $step}]
+  set length [dict get $pin_length $layer]
+  place_pin -pin_name $pin -layer $layer -location [list [expr {$length / 2}] $y] \
+    -pin_size [list $length [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]]
+  incr index
+}
+
+# Find the macros of each store, in name order
+set store_macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $macro_masters} continue
+  set name [$inst getName]
+  set store [lindex [split $name .] 0]
+  dict lappend store_macros $store $name
+}
+dict for {store names} $store_macros {
+  dict set store_macros $store [lsort -dictionary $names]
+}
+
+# Share the width left over by macros among the pin channels
+set macro_widths 0.0
+set channel_count 0
+foreach {store position orientation before} $macro_row {
+  set inst [$block findInst [lindex [dict get $store_macros $store] $position]]
+  set macro_widths [expr {$macro_widths + [[$inst getMaster] getWidth] / double($dbu)}]
+  if {$before eq "channel"} {
+    incr channel_count
+  }
+}
+set channel_width [expr {floor(($core_width - $macro_widths) / $channel_count / $site_width) * $site_width}]
+puts [format "Floorplan: %d pin channels of %.3f um" $channel_count $channel_width]
+if {$channel_width < $channel_width_min} {
+  error [format "pin channels of %.3f um are narrower than %.1f um" $channel_width $channel_width_min]
+}
+
+# Place the macro row along the south edge of the core
+set placed 0
+set x $core_margin
+foreach {store position orientation before} $macro_row {
+  set name [lindex [dict get $store_macros $store] $position]
+  set inst [$block findInst $name]
+  if {$before eq "channel"} {
+    set x [expr {$x + $channel_width}]
+  }
+  place_macro -macro_name $name -location [list $x $core_margin] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  puts [format "Floorplan: %-45s %s at %.3f %.3f" $name $orientation $x $core_margin]
+  set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
+  incr placed
+}
+set macro_count [llength [concat {*}[dict values $store_macros]]]
+if {$placed != $macro_count} {
+  error "$placed of $macro_count macros placed"
+}
+
+# Cut rows at the macros and insert taps and end caps
+lassign $macro_halo halo_x halo_y
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Swap plain flops for their scan twins, with the scan enable on SE and SI left for stitching
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $scan_swap $master]} continue
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_swap $master]] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "Floorplan: $swapped flops swapped for scan flops"
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+report_design_area
+write_db $results/2_1_floorplan.odb
+write_def $results/2_1_floorplan.def

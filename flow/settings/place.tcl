@@ -1,0 +1,18 @@
+# Placement settings
+
+# Target density of global placement, above the 50% start to leave room for repair buffers
+set place_density 0.60
+
+# Scan chains: chain 15 holds the clk_fabric flops, chains 0 to 14 the clk_core flops
+set scan_chain_count 16
+set scan_fabric_chain 15
+set scan_domains {clk_core clk_fabric}
+
+# Height in um of the bands in which a chain snakes through its column of the core
+set scan_band_height 4.32
+
+# Gates searched back from a flop's data pin for a flop of the other domain
+set scan_capture_depth 4
+
+# SLVT cells are left to timing repair after the clock tree, under the specification's cap.
+set place_dont_use_cells {*_ASAP7_75t_SL}

@@ -1,0 +1,48 @@
+# Platform files and cell choices
+
+set platform_dir $::env(PLATFORM_DIR)
+
+# Technology and cell views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeregfile_128x64 fakeram7_64x256}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+
+# Liberty of one corner, threshold flavours in the order given, macros last
+proc corner_liberty {corner flavours} {
+  set files {}
+  foreach flavour $flavours {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files {*}[lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]]
+    }
+  }
+  foreach master $::macro_masters {
+    lappend files $::platform_dir/lib/NLDM/$master.lib
+  }
+  return $files
+}
+
+# Cells kept out of every step. The fractional drives crowd pin access, and
+# DFFHQx4 and the falling-edge flops have no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*}
+
+# Cells that only the netlist's own instances or the scan swap may bring in. Flops stay LVT,
+# as the stage budget assumes LVT scan flops.
+set synthesis_dont_use_cells {SDF* ICG* DFFASRHQN* DFFHQN*_ASAP7_75t_R}
+
+# Scan swap pairs, plain flop to scan flop of the same drive
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+
+# Sites, taps and fill
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
