@@ -19,6 +19,7 @@ module c2c_mesh_ingress #(
 
   // link state and configuration
   input  wire         rx_link_run,
+  input  wire         rx_link_active,
   input  wire         enable,
   output reg          credits_home,
 
@@ -51,11 +52,14 @@ module c2c_mesh_ingress #(
   // write beats
   output wire         wbeat_valid,
   output wire [7:0]   wbeat_tag,
+  output wire         wbeat_in_range,
   output wire [1:0]   wbeat_dataid,
   output wire [31:0]  wbeat_be,
   output wire [255:0] wbeat_data,
 
-  output reg          local_completion_event
+  output reg          local_completion_event,
+  output reg          req_credit_error_event,
+  output reg          dat_credit_error_event
 );
 
   localparam QUEUE_WIDTH = 134;
@@ -65,7 +69,8 @@ module c2c_mesh_ingress #(
   reg          req_pin_valid;
   reg  [127:0] req_pin_flit;
   reg          dat_pin_valid;
-  reg  [301:0] dat_pin_flit;
+  reg  [305:0] dat_pin_flit;
+  reg          pin_link_active;
   reg          req_credit;
   reg          dat_credit;
   wire         req_pin_clk;
@@ -89,19 +94,23 @@ module c2c_mesh_ingress #(
     req_pin_flit <= mesh_rxreq_flit;
   end
 
-  // keep tag, DataID, BE, data and the opcode's credit-return code
+  // keep TxnID, DataID, BE, data and the opcode's credit-return code
   always @(posedge dat_pin_clk) begin
-    dat_pin_flit <= {mesh_rxdat_flit[367:80], mesh_rxdat_flit[73:72], mesh_rxdat_flit[52:49], mesh_rxdat_flit[33:26]};
+    dat_pin_flit <= {mesh_rxdat_flit[367:80], mesh_rxdat_flit[73:72], mesh_rxdat_flit[52:49], mesh_rxdat_flit[37:26]};
   end
 
+  // Keep the link state that the mesh saw with the flit, which decides
+  // whether a flit without a credit is an error or is ignored in STOP.
   always @(posedge clk) begin
     if (reset) begin
       req_pin_valid <= 1'b0;
       dat_pin_valid <= 1'b0;
+      pin_link_active <= 1'b0;
     end
     else begin
       req_pin_valid <= mesh_rxreq_flitv;
       dat_pin_valid <= mesh_rxdat_flitv;
+      pin_link_active <= rx_link_active;
     end
   end
 
@@ -109,6 +118,9 @@ module c2c_mesh_ingress #(
   assign mesh_rxdat_lcrdv = dat_credit & ~port_reset;
 
   // ---------------------------------------------------------------- decode
+
+  reg  [3:0] req_mesh_credits;
+  reg  [3:0] dat_mesh_credits;
 
   wire [6:0] pin_opcode;
   wire [2:0] pin_size;
@@ -119,6 +131,10 @@ module c2c_mesh_ingress #(
   wire       pin_ordered;
   wire [1:0] pin_beat_mask;
   wire       req_credit_return;
+  wire       req_credited;
+  wire       dat_credited;
+  wire       req_taken;
+  wire       dat_taken;
   wire       req_push;
 
   assign pin_opcode = req_pin_flit[44:38];
@@ -131,9 +147,15 @@ module c2c_mesh_ingress #(
   assign pin_ordered = (req_pin_flit[99:98] != 2'b00);
   assign pin_beat_mask = (pin_size == 3'd6) ? 2'b11 : (req_pin_flit[53] ? 2'b10 : 2'b01);
 
+  // Drop a flit that arrives while the mesh holds no credit of its kind.
+  assign req_credited = (req_mesh_credits != 4'd0);
+  assign dat_credited = (dat_mesh_credits != 4'd0);
+  assign req_taken = req_pin_valid & req_credited;
+  assign dat_taken = dat_pin_valid & dat_credited;
+
   // Credit returns (opcode zero) free their credit and never enter the queue.
   assign req_credit_return = (pin_opcode == 7'h00);
-  assign req_push = req_pin_valid & ~req_credit_return;
+  assign req_push = req_taken & ~req_credit_return;
 
   // ---------------------------------------------------------------- queue
 
@@ -290,15 +312,14 @@ module c2c_mesh_ingress #(
   // ---------------------------------------------------------------- write beats
 
   assign wbeat_tag = dat_pin_flit[7:0];
-  assign wbeat_dataid = dat_pin_flit[13:12];
-  assign wbeat_be = dat_pin_flit[45:14];
-  assign wbeat_data = dat_pin_flit[301:46];
-  assign wbeat_valid = dat_pin_valid & (dat_pin_flit[11:8] != 4'h0);
+  assign wbeat_in_range = (dat_pin_flit[11:8] == 4'h0);
+  assign wbeat_dataid = dat_pin_flit[17:16];
+  assign wbeat_be = dat_pin_flit[49:18];
+  assign wbeat_data = dat_pin_flit[305:50];
+  assign wbeat_valid = dat_taken & (dat_pin_flit[15:12] != 4'h0);
 
   // ---------------------------------------------------------------- credits
 
-  reg  [3:0] req_mesh_credits;
-  reg  [3:0] dat_mesh_credits;
   wire [4:0] req_total;
   wire       req_credit_next;
   wire       dat_credit_next;
@@ -320,9 +341,21 @@ module c2c_mesh_ingress #(
     else begin
       req_credit <= req_credit_next;
       dat_credit <= dat_credit_next;
-      req_mesh_credits <= req_mesh_credits + {3'd0, req_credit_next} - {3'd0, req_pin_valid};
-      dat_mesh_credits <= dat_mesh_credits + {3'd0, dat_credit_next} - {3'd0, dat_pin_valid};
+      req_mesh_credits <= req_mesh_credits + {3'd0, req_credit_next} - {3'd0, req_taken};
+      dat_mesh_credits <= dat_mesh_credits + {3'd0, dat_credit_next} - {3'd0, dat_taken};
       credits_home <= (req_mesh_credits == 4'd0) & (dat_mesh_credits == 4'd0);
+    end
+  end
+
+  // count flits without a credit outside STOP
+  always @(posedge clk) begin
+    if (reset) begin
+      req_credit_error_event <= 1'b0;
+      dat_credit_error_event <= 1'b0;
+    end
+    else begin
+      req_credit_error_event <= req_pin_valid & ~req_credited & pin_link_active;
+      dat_credit_error_event <= dat_pin_valid & ~dat_credited & pin_link_active;
     end
   end
 

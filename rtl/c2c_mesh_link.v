@@ -11,6 +11,7 @@ module c2c_mesh_link (
   input  wire link_up,
   input  wire credits_home,
   output wire rx_link_run,
+  output wire rx_link_active,
   output wire tx_link_run
 );
 
@@ -28,11 +29,12 @@ module c2c_mesh_link (
   reg [1:0] rx_state;
   reg [1:0] tx_state;
 
-  // register the mesh's handshake inputs
+  // Register the mesh's handshake inputs. Reset them high, so that the value
+  // held through the reset never reads as a stopped mesh.
   always @(posedge clk) begin
     if (reset) begin
-      rx_request <= 1'b0;
-      tx_acknowledge <= 1'b0;
+      rx_request <= 1'b1;
+      tx_acknowledge <= 1'b1;
     end
     else begin
       rx_request <= mesh_rxlinkactivereq;
@@ -102,8 +104,9 @@ module c2c_mesh_link (
   end
 
   assign rx_link_run = (rx_state == RX_RUN);
+  assign rx_link_active = (rx_state != RX_STOP);
   assign tx_link_run = (tx_state == TX_RUN);
-  assign mesh_rxlinkactiveack = (rx_state != RX_STOP) & ~port_reset;
+  assign mesh_rxlinkactiveack = rx_link_active & ~port_reset;
   assign mesh_txlinkactivereq = (tx_state != TX_STOP) & ~port_reset;
 
 endmodule

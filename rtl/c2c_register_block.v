@@ -26,7 +26,7 @@ module c2c_register_block (
   input  wire [8:0]  tags_in_use,
   input  wire        retry_ack_event,
   input  wire        reissue_event,
-  input  wire [1:0]  protocol_error_count,
+  input  wire [3:0]  protocol_error_events,
   input  wire        local_completion_event
 );
 
@@ -184,6 +184,7 @@ module c2c_register_block (
   wire [32:0] reissue_sum;
   wire [32:0] protocol_sum;
   wire [32:0] local_sum;
+  wire [2:0]  protocol_increment;
 
   assign core_rdata_bus = core_rdata;
 
@@ -266,7 +267,8 @@ module c2c_register_block (
   // count events, saturating
   assign retry_sum    = {1'b0, retry_acks} + {32'd0, retry_ack_event};
   assign reissue_sum  = {1'b0, reissues} + {32'd0, reissue_event};
-  assign protocol_sum = {1'b0, protocol_errors} + {31'd0, protocol_error_count};
+  assign protocol_increment = {2'd0, protocol_error_events[0]} + {2'd0, protocol_error_events[1]} + {2'd0, protocol_error_events[2]} + {2'd0, protocol_error_events[3]};
+  assign protocol_sum = {1'b0, protocol_errors} + {30'd0, protocol_increment};
   assign local_sum    = {1'b0, local_completions} + {32'd0, local_completion_event};
 
   always @(posedge clk_core) begin

@@ -17,7 +17,9 @@ module c2c_tracker #(
 
   input  wire        wbeat_valid,
   input  wire [7:0]  wbeat_tag,
+  input  wire        wbeat_in_range,
   input  wire [1:0]  wbeat_dataid,
+  output wire        wbeat_accept,
   output wire [6:0]  wbeat_line,
 
   input  wire        rsp_valid,
@@ -49,7 +51,8 @@ module c2c_tracker #(
   output reg         retry_ack_event,
   output reg         reissue_event,
   output reg         rsp_error_event,
-  output reg         dat_error_event
+  output reg         dat_error_event,
+  output reg         wbeat_error_event
 );
 
 
@@ -104,7 +107,6 @@ module c2c_tracker #(
   wire          rdat_beat;
   wire          rdat_accept;
   wire          wbeat_beat;
-  wire          wbeat_accept;
   wire          reissue_fire;
 
   reg  [127:0]  pending_first;
@@ -210,9 +212,10 @@ module c2c_tracker #(
   assign rdat_accept = rdat_valid & ~rdat_dataid[0] & (rdat_beat ? read_open_second[rdat_tag] : read_open_first[rdat_tag]);
   assign fwd_dat_valid = rdat_accept;
 
-  // count a write beat into its line
+  // Count a write beat into its line. A beat whose TxnID names no write
+  // awaiting it is dropped before the store.
   assign wbeat_beat = wbeat_dataid[1];
-  assign wbeat_accept = wbeat_valid & ~wbeat_dataid[0] & (wbeat_beat ? write_open_second[wbeat_tag] : write_open_first[wbeat_tag]);
+  assign wbeat_accept = wbeat_valid & wbeat_in_range & ~wbeat_dataid[0] & (wbeat_beat ? write_open_second[wbeat_tag] : write_open_first[wbeat_tag]);
   assign wbeat_line = wbeat_tag[6:0];
 
   assign reissue_fire = reissue_valid & reissue_ready;
@@ -302,7 +305,7 @@ module c2c_tracker #(
       assign comp_open[n] = open & ~read & ~done_r;
       assign comp_dbid_open[n] = open & write_r & ~done_r & ~released_r;
       assign dbid_open[n] = open & write_r & ~released_r;
-      assign receipt_open[n] = open & read & ~done_r;
+      assign receipt_open[n] = open & read & ordered_r & ~done_r;
       assign read_open_first[n] = open & read & expect_r[0] & ~arrived_r[0];
       assign read_open_second[n] = open & read & expect_r[1] & ~arrived_r[1];
       assign write_open_first[n] = valid_r & write_r & expect_r[0] & ~arrived_r[0];
@@ -401,11 +404,13 @@ module c2c_tracker #(
       reissue_event <= 1'b0;
       rsp_error_event <= 1'b0;
       dat_error_event <= 1'b0;
+      wbeat_error_event <= 1'b0;
     end else begin
       retry_ack_event <= retry_accept;
       reissue_event <= reissue_fire;
       rsp_error_event <= rsp_error;
       dat_error_event <= rdat_valid & ~rdat_accept;
+      wbeat_error_event <= wbeat_valid & ~wbeat_accept;
     end
   end
 

@@ -15,6 +15,7 @@ module c2c_unpacker #(
   output wire         d2d_rx_ready,
 
   output reg          link_up,
+  output reg          marker_error_event,
 
   // response slot
   output wire         rsp_valid,
@@ -55,7 +56,6 @@ module c2c_unpacker #(
   wire         rx_fire;
   wire         pin_clk;
   wire         data_clk;
-  wire         accept;
 
   assign rx_fire = d2d_rx_valid & ready;
   assign d2d_rx_ready = ready & ~port_reset;
@@ -97,9 +97,18 @@ module c2c_unpacker #(
     end
   end
 
-  assign accept = link_up & ~marker_pin;
+  // Count a marker that comes while the link is up. Only its response slot
+  // is dropped, and the data slot beside it goes on.
+  always @(posedge clk) begin
+    if (reset) begin
+      marker_error_event <= 1'b0;
+    end
+    else begin
+      marker_error_event <= marker_pin & link_up;
+    end
+  end
 
-  assign rsp_valid = rsp_pin_valid & accept;
+  assign rsp_valid = rsp_pin_valid & link_up & ~marker_pin;
   assign rsp_tag = rsp_pin[7:0];
   assign rsp_opcode = rsp_pin[12:8];
   assign rsp_resperr = rsp_pin[14:13];
@@ -107,7 +116,7 @@ module c2c_unpacker #(
   assign rsp_fwdstate = rsp_pin[20:18];
   assign rsp_pcrdtype = rsp_pin[24:21];
 
-  assign rdat_valid = dat_pin_valid & accept;
+  assign rdat_valid = dat_pin_valid & link_up;
   assign rdat_tag = dat_pin[263:256];
   assign rdat_dataid = dat_pin[270:269];
 

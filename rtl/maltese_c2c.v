@@ -1,7 +1,7 @@
 // Maltese-C2C top
 
 module maltese_c2c #(
-  parameter TRACKER_ENTRIES = 256
+  parameter TRACKER_ENTRIES = 160
 ) (
   // clocks, resets and test
   input  wire         clk_core,
@@ -98,6 +98,7 @@ module maltese_c2c #(
   wire [10:0]  node_id;
   wire         link_up;
   wire         rx_link_run;
+  wire         rx_link_active;
   wire         tx_link_run;
   wire         credits_home;
 
@@ -124,6 +125,8 @@ module maltese_c2c #(
 
   wire         wbeat_valid;
   wire [7:0]   wbeat_tag;
+  wire         wbeat_in_range;
+  wire         wbeat_accept;
   wire [1:0]   wbeat_dataid;
   wire [31:0]  wbeat_be;
   wire [255:0] wbeat_data;
@@ -186,6 +189,10 @@ module maltese_c2c #(
   wire         reissue_event;
   wire         rsp_error_event;
   wire         dat_error_event;
+  wire         wbeat_error_event;
+  wire         marker_error_event;
+  wire         req_credit_error_event;
+  wire         dat_credit_error_event;
 
   // ---------------------------------------------------------------- mesh port
 
@@ -200,6 +207,7 @@ module maltese_c2c #(
     .link_up              (link_up),
     .credits_home         (credits_home),
     .rx_link_run          (rx_link_run),
+    .rx_link_active       (rx_link_active),
     .tx_link_run          (tx_link_run)
   );
 
@@ -218,6 +226,7 @@ module maltese_c2c #(
     .mesh_rxreq_lcrdv       (mesh_rxreq_lcrdv),
     .mesh_rxdat_lcrdv       (mesh_rxdat_lcrdv),
     .rx_link_run            (rx_link_run),
+    .rx_link_active         (rx_link_active),
     .enable                 (enable),
     .credits_home           (credits_home),
     .alloc_valid            (alloc_valid),
@@ -240,10 +249,13 @@ module maltese_c2c #(
     .issue_pop              (issue_pop),
     .wbeat_valid            (wbeat_valid),
     .wbeat_tag              (wbeat_tag),
+    .wbeat_in_range         (wbeat_in_range),
     .wbeat_dataid           (wbeat_dataid),
     .wbeat_be               (wbeat_be),
     .wbeat_data             (wbeat_data),
-    .local_completion_event (local_completion_event)
+    .local_completion_event (local_completion_event),
+    .req_credit_error_event (req_credit_error_event),
+    .dat_credit_error_event (dat_credit_error_event)
   );
 
   c2c_mesh_egress #(
@@ -293,7 +305,9 @@ module maltese_c2c #(
     .alloc_line        (alloc_line),
     .wbeat_valid       (wbeat_valid),
     .wbeat_tag         (wbeat_tag),
+    .wbeat_in_range    (wbeat_in_range),
     .wbeat_dataid      (wbeat_dataid),
+    .wbeat_accept      (wbeat_accept),
     .wbeat_line        (wbeat_line),
     .rsp_valid         (rsp_valid),
     .rsp_tag           (rsp_tag),
@@ -320,7 +334,8 @@ module maltese_c2c #(
     .retry_ack_event   (retry_ack_event),
     .reissue_event     (reissue_event),
     .rsp_error_event   (rsp_error_event),
-    .dat_error_event   (dat_error_event)
+    .dat_error_event   (dat_error_event),
+    .wbeat_error_event (wbeat_error_event)
   );
 
   // ---------------------------------------------------------------- stores
@@ -342,7 +357,7 @@ module maltese_c2c #(
     .clk             (clk_core),
     .reset           (core_reset),
     .test_mode       (test_mode),
-    .wbeat_valid     (wbeat_valid),
+    .wbeat_valid     (wbeat_accept),
     .wbeat_line      (wbeat_line),
     .wbeat_dataid    (wbeat_dataid),
     .wbeat_be        (wbeat_be),
@@ -455,6 +470,7 @@ module maltese_c2c #(
     .d2d_rx_valid         (d2d_rx_valid),
     .d2d_rx_ready         (d2d_rx_ready),
     .link_up              (link_up),
+    .marker_error_event   (marker_error_event),
     .rsp_valid            (rsp_valid),
     .rsp_tag              (rsp_tag),
     .rsp_opcode           (rsp_opcode),
@@ -503,7 +519,7 @@ module maltese_c2c #(
     .tags_in_use            (tags_in_use),
     .retry_ack_event        (retry_ack_event),
     .reissue_event          (reissue_event),
-    .protocol_error_count   ({rsp_error_event & dat_error_event, rsp_error_event ^ dat_error_event}),
+    .protocol_error_events  ({req_credit_error_event, dat_credit_error_event | wbeat_error_event, dat_error_event, rsp_error_event | marker_error_event}),
     .local_completion_event (local_completion_event)
   );
 
