@@ -14,16 +14,23 @@ export RESULTS_DIR := $(abspath $(RESULTS))
 export REPORTS_DIR := $(abspath $(REPORTS))
 
 RTL := $(sort $(wildcard rtl/*.v))
-SETTINGS := $(sort $(wildcard flow/settings/*.tcl))
+SETTINGS := $(addprefix flow/settings/,platform.tcl floorplan.tcl pdn.tcl place.tcl)
+LATE_SETTINGS := $(SETTINGS) $(addprefix flow/settings/,cts.tcl route.tcl finish.tcl)
 
 include tools/tools.mk
+include scripts/checks.mk
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-fails early image FORCE
+.PHONY: synth floorplan pdn place cts grt route finish gds views ci-flow check-floorplan check-floorplan-fails early image image-routed FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pdn: $(RESULTS)/2_2_pdn.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_2_route.odb
+finish: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # Flow through global placement, held to the floorplan and scan targets and proved against the RTL
 ci-flow: place check-floorplan check-floorplan-fails equivalence
@@ -42,6 +49,11 @@ $(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc fl
 $(eval $(call content_stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.tcl flow/checks.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,pdn,$(RESULTS)/2_1_floorplan.odb flow/pdn.tcl flow/checks.tcl $(SETTINGS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,place,$(RESULTS)/2_2_pdn.odb flow/place.tcl flow/checks.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION)))
+LAYOUT_SCRIPTS := flow/checks.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc $(LATE_SETTINGS)
+$(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,grt,$(RESULTS)/4_cts.odb flow/route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,route,$(RESULTS)/5_1_grt.odb flow/route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,finish,$(RESULTS)/5_2_route.odb flow/finish.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
 
 # Stages. Synthesis reads a copy of the RTL, which the equivalence check reads too, so that both
 # see the same text even where rtl/ changes during a run.
@@ -65,6 +77,43 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha256
 	@cat $(REPORTS)/3_place_summary.txt
 
 $(RESULTS)/3_place.def $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256
+	$(call layout,flow/cts.tcl,$(LOGS)/4_cts.log)
+	@grep -h "^Clock tree:" $(LOGS)/4_cts.log | grep -v " on "
+	@cat $(REPORTS)/4_cts_summary.txt
+
+# Global and detailed routing are one script, which runs the step that FLOW_STEP names
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha256
+	FLOW_STEP=global $(call layout,flow/route.tcl,$(LOGS)/5_1_grt.log)
+	@cat $(REPORTS)/5_1_grt_summary.txt
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha256
+	FLOW_STEP=detailed $(call layout,flow/route.tcl,$(LOGS)/5_2_route.log)
+	@cat $(REPORTS)/5_2_route_summary.txt
+
+$(RESULTS)/6_final.odb: $(STAMPS)/finish.sha256
+	$(call layout,flow/finish.tcl,$(LOGS)/6_final.log)
+	@cat $(REPORTS)/6_final_summary.txt
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb tools/write_gds.tcl flow/settings/finish.tcl
+	$(call stream_out,$(LOGS)/6_final_gds.log)
+
+# Hand-off views: abstract, netlist, parasitics and constraints in one session, then a timing
+# model of each corner in a session of its own
+VIEWS := $(FLOW)/views
+export VIEWS_DIR := $(abspath $(VIEWS))
+VIEW_CORNERS := SS TT FF
+
+views: $(VIEWS)/maltese_c2c.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/maltese_c2c_$(corner).lib) $(RESULTS)/6_final.gds
+
+$(VIEWS)/maltese_c2c.lef: $(RESULTS)/6_final.odb flow/views.tcl
+	VIEW=common $(call layout,flow/views.tcl,$(LOGS)/views_common.log)
+
+$(VIEWS)/maltese_c2c_%.lib: $(RESULTS)/6_final.odb flow/views.tcl
+	VIEW=$* $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
 
 # Floorplan and scan targets on the placed layout, and the same check seen to fail on faults
 check-floorplan: $(RESULTS)/3_place.def
@@ -90,3 +139,21 @@ doc/images/placed.png: $(RESULTS)/3_place.def scripts/layout_image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+
+# Picture of the routed layout, about 1600 pixels wide
+image-routed: doc/images/routed.png
+
+doc/images/routed.png: $(RESULTS)/6_final.def scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/layout_image_routed.log 2>&1
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# Bump sites of the IR check, for the [power] section of the sign-off configuration
+.PHONY: power-sources
+power-sources: $(RESULTS)/6_final.def
+	CHECK_DEF=$(RESULTS)/6_final.def $(call layout_check,scripts/bump_sources.tcl,$(LOGS)/bump_sources.log)

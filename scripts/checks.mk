@@ -1,0 +1,107 @@
+# Own checks: scan shift, reset X, SLVT share, starting outline
+
+SHELL := /bin/bash
+include tools/checks.mk
+
+RESULTS ?= build/flow/results
+REPORTS ?= build/flow/reports
+LOGS ?= build/flow/logs
+CHECKS := build/checks
+
+# Netlist under check: the final one once it exists, else the placed one
+CHECK_NETLIST ?= $(if $(wildcard $(RESULTS)/6_final.v),$(RESULTS)/6_final.v,$(RESULTS)/3_place.v)
+CHECK_CHAINS ?= $(REPORTS)/scan_chains.txt
+CHECK_FLOORPLAN_DEF ?= $(RESULTS)/2_1_floorplan.def
+CHECK_RTL := $(sort $(wildcard rtl/*.v))
+MACRO_MODELS := $(sort $(wildcard macros/*.v))
+MACRO_NAMES := $(basename $(notdir $(MACRO_MODELS)))
+
+.PHONY: own-checks check-scan check-scan-fails check-reset-x check-reset-x-fails
+.PHONY: check-slvt check-slvt-fails check-outline check-outline-fails
+
+own-checks: check-scan check-scan-fails check-reset-x check-reset-x-fails check-slvt check-slvt-fails \
+  check-outline check-outline-fails
+	@echo "Own checks: PASS"
+
+# $(call expect_pass,LOG,PREFIX): the log must end its check with a PASS line
+expect_pass = grep -q "^$(2): PASS" $(1) || { echo "$(2): FAIL, no PASS line in $(1)"; exit 1; }
+
+# Cell models from Liberty, for the netlist and for the kit cells that the RTL instantiates
+$(CHECKS)/models/netlist_cells.v: $(CHECK_NETLIST) scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $@ $< -skip $(MACRO_NAMES)
+
+$(CHECKS)/models/rtl_cells.v: $(CHECK_RTL) scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $@ $(CHECK_RTL)
+
+# Scan shift through every chain of the netlist
+check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS)/models/netlist_cells.v
+	rm -rf $(CHECKS)/scan && mkdir -p $(CHECKS)/scan
+	tclsh scripts/scan_shift_prepare.tcl $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS)/models/netlist_cells.v $(CHECKS)/scan
+	$(call simulate,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECKS)/scan/sim.log)
+	@$(call expect_pass,$(CHECKS)/scan/sim.log,Scan shift)
+
+# The same with the scan input of chain 9's last flop left open
+check-scan-fails: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS)/models/netlist_cells.v
+	rm -rf $(CHECKS)/scan_fails && mkdir -p $(CHECKS)/scan_fails
+	tclsh scripts/scan_shift_prepare.tcl $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS)/models/netlist_cells.v \
+	  $(CHECKS)/scan_fails tests/cases/scan_open_chain.tcl
+	@if ( $(call simulate,$(CHECKS)/scan_fails/files.f,scan_shift_tb,$(CHECKS)/scan_fails/sim.log) ); then \
+	  echo "Scan shift passed a netlist with an open chain"; exit 1; fi
+	@grep -q "^Scan shift: chain  9 .*FAIL" $(CHECKS)/scan_fails/sim.log || \
+	  { echo "Scan shift missed the open chain 9"; exit 1; }
+	@test "$$(grep -c '^Scan shift: chain .*FAIL' $(CHECKS)/scan_fails/sim.log)" -eq 1 || \
+	  { echo "Scan shift failed chains other than 9"; exit 1; }
+	@echo "Scan shift failed on the open chain, as it should"
+
+# Reset X on the RTL, then on the netlist
+check-reset-x: $(CHECKS)/models/rtl_cells.v $(CHECKS)/models/netlist_cells.v $(CHECK_NETLIST)
+	rm -rf $(CHECKS)/reset_x && mkdir -p $(CHECKS)/reset_x
+	printf '%s\n' $(CHECKS)/models/rtl_cells.v $(MACRO_MODELS) $(CHECK_RTL) scripts/reset_x_tb.v > $(CHECKS)/reset_x/rtl.f
+	printf '%s\n' $(CHECKS)/models/netlist_cells.v $(MACRO_MODELS) $(CHECK_NETLIST) scripts/reset_x_tb.v > $(CHECKS)/reset_x/netlist.f
+	@echo "Reset X: RTL"
+	$(call simulate,$(CHECKS)/reset_x/rtl.f,reset_x_tb,$(CHECKS)/reset_x/rtl.log)
+	@$(call expect_pass,$(CHECKS)/reset_x/rtl.log,Reset X)
+	@echo "Reset X: netlist $(CHECK_NETLIST)"
+	$(call simulate,$(CHECKS)/reset_x/netlist.f,reset_x_tb,$(CHECKS)/reset_x/netlist.log)
+	@$(call expect_pass,$(CHECKS)/reset_x/netlist.log,Reset X)
+
+# The same on a copy of the RTL whose AHB-Lite ready flop has lost its reset
+check-reset-x-fails: $(CHECKS)/models/rtl_cells.v
+	rm -rf $(CHECKS)/reset_x_fails && mkdir -p $(CHECKS)/reset_x_fails
+	cp -r rtl $(CHECKS)/reset_x_fails/
+	patch --batch --forward -p1 -d $(CHECKS)/reset_x_fails < tests/cases/reset_x_no_hreadyout_reset.patch
+	printf '%s\n' $(CHECKS)/models/rtl_cells.v $(MACRO_MODELS) $(CHECKS)/reset_x_fails/rtl/*.v scripts/reset_x_tb.v \
+	  > $(CHECKS)/reset_x_fails/rtl.f
+	@if ( $(call simulate,$(CHECKS)/reset_x_fails/rtl.f,reset_x_tb,$(CHECKS)/reset_x_fails/rtl.log) ); then \
+	  echo "Reset X passed an RTL with a flop out of reset"; exit 1; fi
+	@grep -q "^Reset X: ahb_hreadyout .*FAIL" $(CHECKS)/reset_x_fails/rtl.log || \
+	  { echo "Reset X missed the unknown ahb_hreadyout"; exit 1; }
+	@echo "Reset X failed on the flop out of reset, as it should"
+
+# SLVT share of the netlist's cells
+check-slvt: $(CHECK_NETLIST)
+	tclsh scripts/check_slvt.tcl $(CHECK_NETLIST)
+
+check-slvt-fails:
+	@if tclsh scripts/check_slvt.tcl tests/cases/slvt_heavy.v; then \
+	  echo "SLVT passed a netlist above the cap"; exit 1; fi
+	@echo "SLVT failed on the netlist above the cap, as it should"
+
+# Starting utilization and outline of the floorplan
+$(CHECK_FLOORPLAN_DEF): $(RESULTS)/2_1_floorplan.odb
+	@test -f $@ -a $@ -nt $< || { mkdir -p $(LOGS) && $(call database_def,$<,$@,$(LOGS)/floorplan_def.log); }
+
+check-outline: $(CHECK_FLOORPLAN_DEF)
+	tclsh scripts/check_outline.tcl $(CHECK_FLOORPLAN_DEF)
+
+check-outline-fails:
+	@mkdir -p $(CHECKS)
+	@if tclsh scripts/check_outline.tcl tests/cases/outline_square.def > $(CHECKS)/outline_fails.log; then \
+	  cat $(CHECKS)/outline_fails.log; echo "Outline passed a square floorplan at low utilization"; exit 1; fi
+	@cat $(CHECKS)/outline_fails.log
+	@for check in "starting utilization" "core width" "die width"; do \
+	  grep -q "^Outline: $$check.*FAIL" $(CHECKS)/outline_fails.log || \
+	    { echo "Outline missed the fault in $$check"; exit 1; }; done
+	@echo "Outline failed on the square floorplan, as it should"

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+}
+
+# Sign-off verdict: exit status 0 covers PASS, OPEN and PARTIAL
+signoff_step() {
+  signoff run signoff/maltese_c2c.toml "$@"
+}
+
+step "lock, design, bench, coverage and mutants" signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step "flow through global placement, floorplan check, equivalence" make ci-flow
+step "early sign-off on the placed layout" signoff_step --early build/flow/results/3_place.def
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
