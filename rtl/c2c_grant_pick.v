@@ -10,10 +10,12 @@ module c2c_grant_pick #(
   input  wire                         grant_valid,
   input  wire [7:0]                   event_tag,
   input  wire [3:0]                   event_type,
+  input  wire [3:0]                   event_type_copy,
 
   output wire                         enqueue_valid,
   output wire [7:0]                   enqueue_tag,
   output wire [3:0]                   enqueue_type,
+  output wire [TRACKER_ENTRIES-1:0]   enqueue_hit,
   output wire [TRACKER_ENTRIES*4-1:0] entry_type
 );
 
@@ -27,6 +29,8 @@ module c2c_grant_pick #(
   reg  [143:0]               bank_count;
   reg  [15:0]                bank_nonzero;
   reg  [127:0]               type_last;
+  reg  [7:0]                 stage_last;
+  wire [7:0]                 event_last;
 
   wire [TRACKER_ENTRIES-1:0] candidate;
   wire                       winner_found;
@@ -57,6 +61,19 @@ module c2c_grant_pick #(
     end
   end
 
+  // Register the pointer of the next event's type with the event, taking
+  // this cycle's winner where it updates that same pointer, so that the
+  // pick does not wait for a 16-way pointer select.
+  assign event_last = (stage_grant & winner_found & (stage_type == event_type)) ? winner_index : type_last[8*event_type +: 8];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stage_last <= 8'hff;
+    end else begin
+      stage_last <= event_last;
+    end
+  end
+
   c2c_tag_decode #(
     .WIDTH(TRACKER_ENTRIES)
   ) u_stage_decode (
@@ -73,6 +90,8 @@ module c2c_grant_pick #(
     for (n = 0; n < TRACKER_ENTRIES; n = n + 1) begin : entry
       reg       waiting_r;
       reg [3:0] type_r;
+      reg       match_r;
+      wire [3:0] type_next;
 
       always @(posedge clk) begin
         if (reset) begin
@@ -84,13 +103,20 @@ module c2c_grant_pick #(
         end
       end
 
+      assign type_next = (stage_retry & stage_hit[n]) ? stage_type : type_r;
+
       always @(posedge clk) begin
-        if (stage_retry & stage_hit[n]) begin
-          type_r <= stage_type;
-        end
+        type_r <= type_next;
       end
 
-      assign candidate[n] = waiting_r & (type_r == stage_type);
+      // Compare with the next event's type a cycle ahead. The type comes
+      // from its own pin register, which keeps this wide fan-out off the
+      // pointer select.
+      always @(posedge clk) begin
+        match_r <= type_next == event_type_copy;
+      end
+
+      assign candidate[n] = waiting_r & match_r;
       assign entry_type[4*n+3:4*n] = type_r;
     end
   endgenerate
@@ -101,7 +127,7 @@ module c2c_grant_pick #(
     .INDEX_BITS(8)
   ) u_pick (
     .request(candidate),
-    .last(type_last[8*stage_type +: 8]),
+    .last(stage_last),
     .found(winner_found),
     .grant(winner),
     .grant_index(winner_index)
@@ -110,6 +136,10 @@ module c2c_grant_pick #(
   assign enqueue_valid = (stage_grant & winner_found) | bank_take;
   assign enqueue_tag = stage_retry ? stage_tag : winner_index;
   assign enqueue_type = stage_type;
+
+  // Hand the queue the winner as one-hot as well, so that parking it does
+  // not wait for the encoded index to be decoded again.
+  assign enqueue_hit = (stage_hit & {TRACKER_ENTRIES{bank_take}}) | (winner & {TRACKER_ENTRIES{stage_grant}});
 
   // bank unclaimed grants per type
   assign bank_selected = bank_count[9*stage_type +: 9];

@@ -13,6 +13,7 @@ module c2c_line_release (
   output wire [6:0]   ldat_line,
   output wire         ldat_beat,
   output wire [7:0]   ldat_tag,
+  output wire [23:0]  ldat_macro_address,
   input  wire         ldat_ready,
 
   output reg  [127:0] sent_line
@@ -102,6 +103,10 @@ module c2c_line_release (
   assign ldat_line = {pick_half, macro_index[1]};
   assign ldat_beat = macro_index[0];
   assign ldat_tag = {pick_upper, pick_half, macro_index[1]};
+
+  // Each macro takes its own group's line as the read address, because the
+  // macro is enabled only when its group wins.
+  assign ldat_macro_address = group_index;
 
   // advance the pointers on a sent beat
   always @(posedge clk) begin

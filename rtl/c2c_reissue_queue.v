@@ -9,6 +9,7 @@ module c2c_reissue_queue #(
   input  wire                         enqueue_valid,
   input  wire [7:0]                   enqueue_tag,
   input  wire [3:0]                   enqueue_type,
+  input  wire [TRACKER_ENTRIES-1:0]   enqueue_hit,
   input  wire [TRACKER_ENTRIES*4-1:0] entry_type,
 
   output reg                          reissue_valid,
@@ -25,8 +26,7 @@ module c2c_reissue_queue #(
   reg  [3:0]                 pending_type;
   wire                       head_open;
   wire                       take_pending;
-  wire                       park;
-  wire [TRACKER_ENTRIES-1:0] enqueue_hit;
+  wire                       must_park;
   integer                    i;
   genvar                     n;
 
@@ -34,16 +34,9 @@ module c2c_reissue_queue #(
   // parked, so an idle queue adds no cycle between the pick and the store.
   assign head_open = ~reissue_valid | reissue_ready;
   assign take_pending = head_open & pending_found;
-  assign park = enqueue_valid & (~head_open | pending_found);
+  assign must_park = ~head_open | pending_found;
 
   // park winners that find the head busy
-  c2c_tag_decode #(
-    .WIDTH(TRACKER_ENTRIES)
-  ) u_enqueue_decode (
-    .tag(enqueue_tag),
-    .hit(enqueue_hit)
-  );
-
   generate
     for (n = 0; n < TRACKER_ENTRIES; n = n + 1) begin : entry
       reg pending_r;
@@ -51,7 +44,7 @@ module c2c_reissue_queue #(
       always @(posedge clk) begin
         if (reset) begin
           pending_r <= 1'b0;
-        end else if (park & enqueue_hit[n]) begin
+        end else if (must_park & enqueue_hit[n]) begin
           pending_r <= 1'b1;
         end else if (take_pending & pending_pick[n]) begin
           pending_r <= 1'b0;

@@ -1,13 +1,13 @@
 // Reset synchronizer
 
 module c2c_reset_sync #(
-  parameter PORT_COPY = 1
+  parameter PORT_COPIES = 1
 ) (
-  input  wire clk,
-  input  wire reset_n_in,
-  input  wire test_mode,
-  output wire reset,
-  output wire port_reset
+  input  wire                                        clk,
+  input  wire                                        reset_n_in,
+  input  wire                                        test_mode,
+  output wire                                        reset,
+  output wire [(PORT_COPIES > 0 ? PORT_COPIES : 1)-1:0] port_reset
 );
 
   wire release_n;
@@ -43,15 +43,16 @@ module c2c_reset_sync #(
   // bypass in test mode
   assign reset = test_mode ? ~reset_n_in : stage4;
 
-  // Build the last stage twice where ports are gated, so that the gating does
-  // not wait on the domain's reset tree. The copy stays out of the test-mode
-  // mux, which would not fit the port budget, and the scan chain controls it.
+  // Build one more copy of the last stage for each group of gated ports, so
+  // that the gating waits neither on the domain's reset tree nor on a net
+  // along the whole edge. The copies stay out of the test-mode mux, which
+  // would not fit the port budget, and the scan chain controls them.
   generate
-    if (PORT_COPY) begin : g_port_copy
-      reg stage4_port;
+    if (PORT_COPIES > 0) begin : g_port_copy
+      reg [PORT_COPIES-1:0] stage4_port;
 
       always @(posedge clk) begin
-        stage4_port <= stage3;
+        stage4_port <= {PORT_COPIES{stage3}};
       end
 
       assign port_reset = stage4_port;

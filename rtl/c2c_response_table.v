@@ -11,6 +11,7 @@ module c2c_response_table (
   input  wire [27:0] write_requester,
 
   // response slot from the pins
+  input  wire        rsp_valid,
   input  wire        forward_request,
   input  wire [6:0]  forward_line,
   input  wire [4:0]  forward_opcode,
@@ -53,9 +54,11 @@ module c2c_response_table (
   // look up the requester and register the remapped response
   assign requester = storage[forward_line*28 +: 28];
 
+  // Load the word on every received response and let forward_valid qualify
+  // it, which keeps the tracker's classification off the gate's enable.
   c2c_clock_gate u_forward_gate (
     .clk       (clk),
-    .enable    (forward_request),
+    .enable    (rsp_valid),
     .test_mode (test_mode),
     .gated_clk (forward_clk)
   );

@@ -26,6 +26,7 @@ module c2c_tracker #(
   input  wire [7:0]  rsp_tag,
   input  wire [4:0]  rsp_opcode,
   input  wire [3:0]  rsp_pcrdtype,
+  input  wire [3:0]  rsp_pcrdtype_copy,
   output wire        fwd_rsp_valid,
   output wire [4:0]  fwd_rsp_opcode,
   output wire [6:0]  fwd_rsp_line,
@@ -45,6 +46,7 @@ module c2c_tracker #(
   output wire [6:0]  ldat_line,
   output wire        ldat_beat,
   output wire [7:0]  ldat_tag,
+  output wire [23:0] ldat_macro_address,
   input  wire        ldat_ready,
 
   output wire [8:0]  tags_in_use,
@@ -89,6 +91,8 @@ module c2c_tracker #(
   wire [7:0]    line_candidate;
   wire          plain_found;
   wire [7:0]    plain_candidate;
+  wire [TRACKER_ENTRIES-1:0] line_candidate_hit;
+  wire [TRACKER_ENTRIES-1:0] plain_candidate_hit;
   wire          alloc_needs_line;
   wire          alloc_fire;
   wire          take_line;
@@ -96,6 +100,13 @@ module c2c_tracker #(
   reg  [127:0]  line_held;
 
   wire          rsp_ordered;
+  wire          rsp_is_retry;
+  wire          rsp_is_comp;
+  wire          rsp_is_comp_dbid;
+  wire          rsp_is_dbid;
+  wire          rsp_is_receipt;
+  wire          rdat_taken;
+  wire          wbeat_taken;
   wire          retry_accept;
   wire          grant_accept;
   wire          comp_accept;
@@ -117,6 +128,7 @@ module c2c_tracker #(
   wire          enqueue_valid;
   wire [7:0]    enqueue_tag;
   wire [3:0]    enqueue_type;
+  wire [TRACKER_ENTRIES-1:0] enqueue_hit;
   wire [TRACKER_ENTRIES*4-1:0] entry_type;
 
   integer       i;
@@ -149,17 +161,14 @@ module c2c_tracker #(
     .line_candidate_valid(line_found),
     .line_candidate(line_candidate),
     .plain_candidate_valid(plain_found),
-    .plain_candidate(plain_candidate)
+    .plain_candidate(plain_candidate),
+    .line_hit(line_candidate_hit),
+    .plain_hit(plain_candidate_hit)
   );
+
+  assign alloc_hit = alloc_needs_line ? line_candidate_hit : plain_candidate_hit;
 
   // decode the tags of this cycle
-  c2c_tag_decode #(
-    .WIDTH(TRACKER_ENTRIES)
-  ) u_alloc_decode (
-    .tag(alloc_tag),
-    .hit(alloc_hit)
-  );
-
   c2c_tag_decode #(
     .WIDTH(TRACKER_ENTRIES)
   ) u_rsp_decode (
@@ -190,12 +199,17 @@ module c2c_tracker #(
 
   // classify the received response
   assign rsp_ordered = ordered[rsp_tag];
-  assign retry_accept = rsp_valid & (rsp_opcode == RETRY_ACK) & retry_open[rsp_tag];
+  assign rsp_is_retry = rsp_valid & (rsp_opcode == RETRY_ACK);
+  assign rsp_is_comp = rsp_valid & (rsp_opcode == COMP);
+  assign rsp_is_comp_dbid = rsp_valid & (rsp_opcode == COMP_DBID_RESP);
+  assign rsp_is_dbid = rsp_valid & (rsp_opcode == DBID_RESP);
+  assign rsp_is_receipt = rsp_valid & (rsp_opcode == READ_RECEIPT);
+  assign retry_accept = rsp_is_retry & retry_open[rsp_tag];
   assign grant_accept = rsp_valid & (rsp_opcode == PCRD_GRANT);
-  assign comp_accept = rsp_valid & (rsp_opcode == COMP) & comp_open[rsp_tag];
-  assign comp_dbid_accept = rsp_valid & (rsp_opcode == COMP_DBID_RESP) & comp_dbid_open[rsp_tag];
-  assign dbid_accept = rsp_valid & (rsp_opcode == DBID_RESP) & dbid_open[rsp_tag];
-  assign receipt_accept = rsp_valid & (rsp_opcode == READ_RECEIPT) & receipt_open[rsp_tag];
+  assign comp_accept = rsp_is_comp & comp_open[rsp_tag];
+  assign comp_dbid_accept = rsp_is_comp_dbid & comp_dbid_open[rsp_tag];
+  assign dbid_accept = rsp_is_dbid & dbid_open[rsp_tag];
+  assign receipt_accept = rsp_is_receipt & receipt_open[rsp_tag];
   assign rsp_error = rsp_valid & ~(retry_accept | grant_accept | comp_accept | comp_dbid_accept | dbid_accept | receipt_accept);
 
   // The requester of an unordered write already has the bridge's own
@@ -209,13 +223,15 @@ module c2c_tracker #(
 
   // classify the received data beat
   assign rdat_beat = rdat_dataid[1];
-  assign rdat_accept = rdat_valid & ~rdat_dataid[0] & (rdat_beat ? read_open_second[rdat_tag] : read_open_first[rdat_tag]);
+  assign rdat_taken = rdat_valid & ~rdat_dataid[0];
+  assign rdat_accept = rdat_taken & (rdat_beat ? read_open_second[rdat_tag] : read_open_first[rdat_tag]);
   assign fwd_dat_valid = rdat_accept;
 
   // Count a write beat into its line. A beat whose TxnID names no write
   // awaiting it is dropped before the store.
   assign wbeat_beat = wbeat_dataid[1];
-  assign wbeat_accept = wbeat_valid & wbeat_in_range & ~wbeat_dataid[0] & (wbeat_beat ? write_open_second[wbeat_tag] : write_open_first[wbeat_tag]);
+  assign wbeat_taken = wbeat_valid & wbeat_in_range & ~wbeat_dataid[0];
+  assign wbeat_accept = wbeat_taken & (wbeat_beat ? write_open_second[wbeat_tag] : write_open_first[wbeat_tag]);
   assign wbeat_line = wbeat_tag[6:0];
 
   assign reissue_fire = reissue_valid & reissue_ready;
@@ -238,6 +254,11 @@ module c2c_tracker #(
       wire      complete;
       wire      open;
       wire      ready;
+      wire      retry_here;
+      wire      done_here;
+      wire      release_here;
+      wire      first_here;
+      wire      second_here;
 
       assign read = ~write_r & ~dataless_r;
       assign complete = write_r ? done_r & (sent_r == expect_r) :
@@ -245,6 +266,15 @@ module c2c_tracker #(
                         (arrived_r == expect_r) & (done_r | ~ordered_r);
       assign open = valid_r & ~complete & ~awaiting_r;
       assign ready = valid_r & write_r & released_r & (arrived_r == expect_r);
+
+      // Accept this entry's own events from its own open flags, which is
+      // the same as the accept for the tag but keeps the tag's 256-way
+      // select off the path to every entry.
+      assign retry_here = rsp_is_retry & rsp_hit[n] & retry_open[n];
+      assign done_here = rsp_hit[n] & ((rsp_is_comp & comp_open[n]) | (rsp_is_comp_dbid & comp_dbid_open[n]) | (rsp_is_receipt & receipt_open[n]));
+      assign release_here = rsp_hit[n] & ((rsp_is_comp_dbid & comp_dbid_open[n]) | (rsp_is_dbid & dbid_open[n]));
+      assign first_here = (rdat_taken & rdat_hit[n] & ~rdat_beat & read_open_first[n]) | (wbeat_taken & wbeat_hit[n] & ~wbeat_beat & write_open_first[n]);
+      assign second_here = (rdat_taken & rdat_hit[n] & rdat_beat & read_open_second[n]) | (wbeat_taken & wbeat_hit[n] & wbeat_beat & write_open_second[n]);
 
       // Only the valid flag is reset. Every other field is loaded when the
       // tag is allocated and is read only through a term gated by valid.
@@ -271,22 +301,22 @@ module c2c_tracker #(
           arrived_r <= 2'b00;
           sent_r <= 2'b00;
         end else begin
-          if (retry_accept & rsp_hit[n]) begin
+          if (retry_here) begin
             retried_r <= 1'b1;
             awaiting_r <= 1'b1;
           end else if (reissue_fire & reissue_hit[n]) begin
             awaiting_r <= 1'b0;
           end
-          if ((comp_accept | comp_dbid_accept | receipt_accept) & rsp_hit[n]) begin
+          if (done_here) begin
             done_r <= 1'b1;
           end
-          if ((comp_dbid_accept | dbid_accept) & rsp_hit[n]) begin
+          if (release_here) begin
             released_r <= 1'b1;
           end
-          if ((rdat_accept & rdat_hit[n] & ~rdat_beat) | (wbeat_accept & wbeat_hit[n] & ~wbeat_beat)) begin
+          if (first_here) begin
             arrived_r[0] <= 1'b1;
           end
-          if ((rdat_accept & rdat_hit[n] & rdat_beat) | (wbeat_accept & wbeat_hit[n] & wbeat_beat)) begin
+          if (second_here) begin
             arrived_r[1] <= 1'b1;
           end
           if (sent_line[n%128] & ready & ~ldat_beat) begin
@@ -352,6 +382,7 @@ module c2c_tracker #(
     .ldat_line(ldat_line),
     .ldat_beat(ldat_beat),
     .ldat_tag(ldat_tag),
+    .ldat_macro_address(ldat_macro_address),
     .ldat_ready(ldat_ready),
     .sent_line(sent_line)
   );
@@ -366,9 +397,11 @@ module c2c_tracker #(
     .grant_valid(grant_accept),
     .event_tag(rsp_tag),
     .event_type(rsp_pcrdtype),
+    .event_type_copy(rsp_pcrdtype_copy),
     .enqueue_valid(enqueue_valid),
     .enqueue_tag(enqueue_tag),
     .enqueue_type(enqueue_type),
+    .enqueue_hit(enqueue_hit),
     .entry_type(entry_type)
   );
 
@@ -380,6 +413,7 @@ module c2c_tracker #(
     .enqueue_valid(enqueue_valid),
     .enqueue_tag(enqueue_tag),
     .enqueue_type(enqueue_type),
+    .enqueue_hit(enqueue_hit),
     .entry_type(entry_type),
     .reissue_valid(reissue_valid),
     .reissue_tag(reissue_tag),

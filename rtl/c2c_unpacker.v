@@ -25,6 +25,7 @@ module c2c_unpacker #(
   output wire [2:0]   rsp_resp,
   output wire [2:0]   rsp_fwdstate,
   output wire [3:0]   rsp_pcrdtype,
+  output reg  [3:0]   rsp_pcrdtype_copy,
 
   // data slot
   output wire         rdat_valid,
@@ -70,6 +71,7 @@ module c2c_unpacker #(
 
   always @(posedge pin_clk) begin
     rsp_pin <= d2d_rx_data[24:0];
+    rsp_pcrdtype_copy <= d2d_rx_data[24:21];
     dat_pin <= {d2d_rx_data[402:396], d2d_rx_data[391:128]};
   end
 

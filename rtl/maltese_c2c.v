@@ -71,10 +71,13 @@ module maltese_c2c #(
   // ---------------------------------------------------------------- resets
 
   wire core_reset;
-  wire core_port_reset;
+  wire [4:0] core_port_reset;
   wire fabric_reset;
 
-  c2c_reset_sync u_core_reset_sync (
+  // one gating copy per port group
+  c2c_reset_sync #(
+    .PORT_COPIES (5)
+  ) u_core_reset_sync (
     .clk        (clk_core),
     .reset_n_in (rst_core_n),
     .test_mode  (test_mode),
@@ -83,7 +86,7 @@ module maltese_c2c #(
   );
 
   c2c_reset_sync #(
-    .PORT_COPY (0)
+    .PORT_COPIES (0)
   ) u_fabric_reset_sync (
     .clk        (clk_fabric),
     .reset_n_in (rst_fabric_n),
@@ -144,6 +147,7 @@ module maltese_c2c #(
   wire [2:0]   rsp_resp;
   wire [2:0]   rsp_fwdstate;
   wire [3:0]   rsp_pcrdtype;
+  wire [3:0]   rsp_pcrdtype_copy;
   wire         fwd_rsp_valid;
   wire [4:0]   fwd_rsp_opcode;
   wire [6:0]   fwd_rsp_line;
@@ -176,6 +180,7 @@ module maltese_c2c #(
   wire [6:0]   ldat_line;
   wire         ldat_beat;
   wire [7:0]   ldat_tag;
+  wire [23:0]  ldat_macro_address;
   wire         ldat_ready;
   wire         link_read_enable;
   wire         link_read_valid;
@@ -199,7 +204,7 @@ module maltese_c2c #(
   c2c_mesh_link u_mesh_link (
     .clk                  (clk_core),
     .reset                (core_reset),
-    .port_reset           (core_port_reset),
+    .port_reset           (core_port_reset[0]),
     .mesh_rxlinkactivereq (mesh_rxlinkactivereq),
     .mesh_txlinkactiveack (mesh_txlinkactiveack),
     .mesh_rxlinkactiveack (mesh_rxlinkactiveack),
@@ -217,7 +222,7 @@ module maltese_c2c #(
   ) u_mesh_ingress (
     .clk                    (clk_core),
     .reset                  (core_reset),
-    .port_reset             (core_port_reset),
+    .port_reset             (core_port_reset[1]),
     .test_mode              (test_mode),
     .mesh_rxreq_flit        (mesh_rxreq_flit),
     .mesh_rxreq_flitv       (mesh_rxreq_flitv),
@@ -265,7 +270,7 @@ module maltese_c2c #(
   ) u_mesh_egress (
     .clk                  (clk_core),
     .reset                (core_reset),
-    .port_reset           (core_port_reset),
+    .port_reset           (core_port_reset[2]),
     .test_mode            (test_mode),
     .mesh_txrsp_flit      (mesh_txrsp_flit),
     .mesh_txrsp_flitv     (mesh_txrsp_flitv),
@@ -313,6 +318,7 @@ module maltese_c2c #(
     .rsp_tag           (rsp_tag),
     .rsp_opcode        (rsp_opcode),
     .rsp_pcrdtype      (rsp_pcrdtype),
+    .rsp_pcrdtype_copy (rsp_pcrdtype_copy),
     .fwd_rsp_valid     (fwd_rsp_valid),
     .fwd_rsp_opcode    (fwd_rsp_opcode),
     .fwd_rsp_line      (fwd_rsp_line),
@@ -329,6 +335,7 @@ module maltese_c2c #(
     .ldat_line         (ldat_line),
     .ldat_beat         (ldat_beat),
     .ldat_tag          (ldat_tag),
+    .ldat_macro_address (ldat_macro_address),
     .ldat_ready        (ldat_ready),
     .tags_in_use       (tags_in_use),
     .retry_ack_event   (retry_ack_event),
@@ -371,6 +378,7 @@ module maltese_c2c #(
     .ldat_line       (ldat_line),
     .ldat_beat       (ldat_beat),
     .ldat_tag        (ldat_tag),
+    .ldat_macro_address (ldat_macro_address),
     .ldat_ready      (ldat_ready),
     .read_enable     (link_read_enable),
     .read_valid      (link_read_valid),
@@ -417,6 +425,7 @@ module maltese_c2c #(
     .write_enable    (request_valid & request_needs_line),
     .write_line      (request_line),
     .write_requester (request_requester),
+    .rsp_valid       (rsp_valid),
     .forward_request (fwd_rsp_valid),
     .forward_line    (fwd_rsp_line),
     .forward_opcode  (fwd_rsp_opcode),
@@ -437,7 +446,7 @@ module maltese_c2c #(
   ) u_packer (
     .clk                (clk_core),
     .reset              (core_reset),
-    .port_reset         (core_port_reset),
+    .port_reset         (core_port_reset[3]),
     .test_mode          (test_mode),
     .d2d_tx_data        (d2d_tx_data),
     .d2d_tx_valid       (d2d_tx_valid),
@@ -464,7 +473,7 @@ module maltese_c2c #(
   ) u_unpacker (
     .clk                  (clk_core),
     .reset                (core_reset),
-    .port_reset           (core_port_reset),
+    .port_reset           (core_port_reset[4]),
     .test_mode            (test_mode),
     .d2d_rx_data          (d2d_rx_data),
     .d2d_rx_valid         (d2d_rx_valid),
@@ -478,6 +487,7 @@ module maltese_c2c #(
     .rsp_resp             (rsp_resp),
     .rsp_fwdstate         (rsp_fwdstate),
     .rsp_pcrdtype         (rsp_pcrdtype),
+    .rsp_pcrdtype_copy    (rsp_pcrdtype_copy),
     .rdat_valid           (rdat_valid),
     .rdat_tag             (rdat_tag),
     .rdat_dataid          (rdat_dataid),
