@@ -90,8 +90,9 @@ took the fixed plan through partial transfers, ordered reads and resets.
        between edges or with the clock stopped is never missed, and the
        domain's reset gates the port handshake outputs, so no port transfers
        while the logic behind it is in reset (R5 gives the final form). The
-       core's reset state is synchronized into ``clk_fabric`` so that an
-       access during it ends with ERROR.
+       core's reset state and the raw ``rst_core_n`` are synchronized into
+       ``clk_fabric``, so that an access during a core reset ends with
+       ERROR.
      - ``core_reset``, four-state reset simulation
    * - DR10
      - A 90 ps flop overhead holds only for SLVT scan flops and the clock
@@ -160,10 +161,13 @@ took the fixed plan through partial transfers, ordered reads and resets.
        outputs and thousands of synchronous reset inputs on an untimed path,
        so a credit or valid can drop inside the partner's setup window.
      - moderate
-     - Fixed in the plan. Two plain flops follow the two asynchronous ones,
-       and only the last one's output resets the domain and gates the port
-       handshake outputs. The reset is still caught between edges and with
-       the clock stopped, and ``test_mode`` selects the raw pin.
+     - Fixed in the plan. Two plain flops follow the two asynchronous ones.
+       The last one resets the domain, and five copies of it, one beside
+       each unit that drives port handshake outputs, gate those outputs.
+       Ports therefore stop on the second edge after the reset falls, and
+       transfers at the first two edges are taken and then lost. The reset
+       is still caught between edges and with the clock stopped, and
+       ``test_mode`` selects the raw pin for the domain's reset.
      - ``core_reset``, four-state reset simulation
 
 Two smaller points went into the plan without a row. The reverse map's

@@ -32,7 +32,8 @@ Clocks
 
 The two clocks need no phase relation. An AHB-Lite access is served in the
 core domain, so ``clk_core`` must run for an access to complete. With
-``clk_core`` stopped an access waits.
+``clk_core`` stopped an access waits, unless ``rst_core_n`` is low, in which
+case it ends with ERROR.
 
 Boundary timing
 ---------------
@@ -82,7 +83,13 @@ alone, and the other keeps running.
   lasts until the fourth edge, and a transfer presented earlier is not
   taken.
 * After a core reset, AHB-Lite accesses end with ERROR until the fabric
-  sees the core out of reset. Software polls until an access ends OKAY.
+  sees the core out of reset, for about 6 ``clk_fabric`` cycles after
+  ``rst_core_n`` rises. Software polls STATUS until an access ends OKAY.
+* The bridge's ports stop on the second ``clk_core`` edge after
+  ``rst_core_n`` falls. A chunk, flit or credit that moves at the first two
+  edges is taken and then lost in the reset. This is safe because the
+  mesh's side of the link is reset with the bridge and the far side retires
+  every tag of this link on the link reset marker.
 
 Link-side requirements
 ----------------------
@@ -119,11 +126,12 @@ share of the TXRSP and TXDAT loops plus 2 edges in credits, up to 15.
 Pin placement
 -------------
 
-The north edge carries 1,976 pins at 0.143 um per pin on M5 and M7, in this
-order from west to east: adapter transmit, adapter receive, mesh inputs,
-mesh outputs. Each group is in the neighbours' bit order. The west edge
-carries AHB-Lite, both clocks, both resets and the test ports on M4 and M6.
-The south and east edges face the PHY and the seal ring and carry no pins.
+The north edge carries 1,976 pins on M5 and M7, about 0.146 um apart on the
+first placement's outline, in this order from west to east: adapter
+transmit, adapter receive, mesh inputs, mesh outputs. Each group is in the
+neighbours' bit order. The west edge carries AHB-Lite, both clocks, both
+resets and the test ports on M4 and M6. The south and east edges face the
+PHY and the seal ring and carry no pins.
 
 .. list-table::
    :header-rows: 1
@@ -149,14 +157,14 @@ Power feed
 ----------
 
 The bridge uses M1 to M7 for signals and M8 and M9 for its power grid, so
-the chip must route no signals over it on M8 or M9. The grid is fed at 21
-bump sites on M9, on a pitch of 40.3 um east to west and 37.7 um north to
-south, at x = (i + 0.5) x 40.3 um and y = (j + 0.5) x 37.7 um from the
-core's lower left corner (i = 0 to 6, j = 0 to 2). Each site has one VDD
-and one VSS connection on the nearest M9 strap of that net. These positions
-follow the planned 282 by 113 um core and are recomputed by the same rule
-when the outline is fixed, and the Specification then states the final
-positions.
+the chip must route no signals over it on M8 or M9. The grid is fed at
+bump sites on M9, on a grid of about 40 um over the core that the
+Specification (Power grid) derives. Each site has one VDD and one VSS
+connection on the nearest M9 strap of that net. On the first placement's
+core of 289.17 x 116.10 um that is 21 sites, at x = (i + 0.5) x 41.31 um and
+y = (j + 0.5) x 38.70 um from the core's lower left corner (i = 0 to 6,
+j = 0 to 2). The outline is fixed at RTL freeze, and the Specification then
+states the final positions.
 
 The block's static IR drop is held to 3% per rail, measured from these
 sites, with 3 mW charged to each of its ten SRAM macros. That is this
@@ -166,12 +174,14 @@ and adds to it.
 Test
 ----
 
-``test_mode`` high selects the reset pins in place of the synchronizers and
-holds every clock gate open. ``scan_en`` high shifts the 16 chains.
+``test_mode`` high selects the reset pins in place of the synchronizers for
+the logic's reset and holds every clock gate open. The flops that gate the
+port handshake outputs in a core reset stay on the synchronizer and are
+controlled by the scan chains. ``scan_en`` high shifts the 16 chains.
 ``scan_in[15]`` and ``scan_out[15]`` belong to the chain on ``clk_fabric``,
-and the other 15 chains are on ``clk_core``. The reset synchronizers are the
-only flops outside the chains. In functional operation ``test_mode`` and
-``scan_en`` must be held low.
+and the other 15 chains are on ``clk_core``. The four asynchronous flops of
+the reset synchronizers are the only flops outside the chains. In
+functional operation ``test_mode`` and ``scan_en`` must be held low.
 
 Hand-off views
 --------------

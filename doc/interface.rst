@@ -402,13 +402,14 @@ Mesh link layer
 Credits
 ~~~~~~~
 
-The bridge has an 8-entry REQ ingress queue and an 8-entry DAT ingress
-queue, so it has 8 REQ credits and 8 DAT credits. It pulses
-``mesh_rxreq_lcrdv`` or ``mesh_rxdat_lcrdv`` once for each credit that it
-hands to the mesh, at most one per cycle on each channel. A credit comes
-back to the bridge when the flit that used it leaves the queue, or when the
-mesh returns it unused with a credit return flit. The mesh never holds more
-than 8 credits of each kind.
+The bridge has an 8-entry REQ ingress queue and 8 REQ credits. Write beats
+never wait in the bridge, so DAT has no queue behind its pin register, and
+the bridge has 8 DAT credits. It pulses ``mesh_rxreq_lcrdv`` or
+``mesh_rxdat_lcrdv`` once for each credit that it hands to the mesh, at
+most one per cycle on each channel. A credit comes back to the bridge when
+the flit that used it leaves the REQ queue or the DAT pin register, or
+when the mesh returns it unused with a credit return flit. The mesh never
+holds more than 8 credits of each kind.
 
 On the outbound channels the bridge counts every ``mesh_txrsp_lcrdv`` and
 ``mesh_txdat_lcrdv`` pulse that arrives while ``mesh_txlinkactivereq`` is
@@ -457,7 +458,9 @@ acknowledge signals. For the inbound direction the request is
      - 0
      - 0
      - No credits are handed out. Flits are ignored.
-     - No flits are sent. Credits are not counted.
+     - No flits are sent. The mesh must send no credits in STOP (an
+       ``lcrdv`` pulse in STOP is counted, and the mesh must not rely on
+       this).
    * - ACTIVATE
      - 1
      - 0
@@ -468,7 +471,7 @@ acknowledge signals. For the inbound direction the request is
    * - RUN
      - 1
      - 1
-     - Credits are handed out for every free queue entry while ENABLE is 1.
+     - Credits are handed out, up to 8 of each kind, while ENABLE is 1.
        Flits are taken.
      - Flits are sent against credits.
    * - DEACTIVATE
@@ -1048,9 +1051,9 @@ Beats
 
 A request with Size <= 5 (32 bytes or less) moves exactly one data beat,
 with DataID = {Addr[5], 1'b0}. A request with Size 6 moves two beats, with
-DataID 0 and 2. This holds for reads and writes alike. Size 7 is not a legal
-CHI size. The bridge moves two beats for it, and the testbench never sends
-it.
+DataID 0 and 2. This holds for reads and writes alike. Size 7 (128 bytes)
+is larger than a line, so such a request takes no tag and is completed
+locally like an unsupported opcode (see `Opcodes`_).
 
 Beats of one line may go on the link in either order, and beats of
 different lines interleave. Beats from the far side may arrive in either
@@ -1161,12 +1164,16 @@ and clears its waiting state in the same cycle, so the next grant never
 finds it. The picked entry is reissued from the request store with
 AllowRetry = 0 and PCrdType = P, and each reissue sent is counted in
 REISSUES. Reissues leave in the order they were picked, one per cycle under
-back-to-back grants.
+back-to-back grants, while the transmit side takes every chunk. A winner
+that finds the reissue queue's head busy (for example while
+``d2d_tx_ready`` is low) is parked, and parked winners leave ahead of new
+ones, round-robin by tag, so the order of parked reissues is free.
 
 The pick is round-robin within each credit type. Each type keeps the tag of
-its last winner, which is 0 after reset. The next winner is the waiting
-entry of that type with the lowest tag above the last winner, or, if there
-is none, the waiting entry of that type with the lowest tag. Banked credits
+its last winner. The next winner is the waiting entry of that type with the
+lowest tag above the last winner, or, if there is none, the waiting entry of
+that type with the lowest tag. After reset no type has a last winner, so the
+first pick of each type takes its lowest waiting tag, tag 0 included. Banked credits
 are counted up to 511 for each type.
 
 The far side is one retry domain: its link agent sends every RetryAck and
@@ -1316,8 +1323,10 @@ Transfers at the first two edges after the input falls are taken normally
 and then lost in the reset. The AHB-Lite outputs follow `Fabric reset
 alone`_.
 
-With ``test_mode`` high the reset pins act directly, without the
-synchronizers.
+With ``test_mode`` high the reset pins reset the logic directly, without
+the synchronizers. The copies of the last synchronizer flop that gate the
+port handshake outputs are scan flops and still follow the synchronizer, so
+the handshake outputs keep the timing stated above.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -1356,16 +1365,18 @@ running.
      - ERROR until the fabric sees the core out of reset, then normal
        accesses, with the registers at their reset values.
 
-The fabric sees the core's reset state through a two-flop synchronizer on
-``clk_fabric``, and the core must be clocked for the fabric to see it. With
-``clk_core`` running, an access whose address phase is taken at the fourth
+The fabric sees the core's reset state through two-flop synchronizers on
+``clk_fabric``: one from the core's own reset state, and one from the
+``rst_core_n`` pin itself, so the fabric sees a core reset even while
+``clk_core`` is stopped. An access whose address phase is taken at the fourth
 ``clk_fabric`` edge after ``rst_core_n`` falls, or later while the reset
 lasts, gets ERROR. An access that is already waiting when the reset starts
 gets ERROR, unless the core served it at the first two ``clk_core`` edges
 after ``rst_core_n`` fell, in which case it ends OKAY like any access served
 before the reset. When the core's acknowledge and its reset reach the fabric
 at the same edge, the access ends with ERROR. With ``clk_core`` stopped, an
-access waits until the clock runs.
+access during the reset also ends with ERROR, from about the third
+``clk_fabric`` edge after ``rst_core_n`` falls.
 
 An access whose address phase is taken at the first ``clk_fabric`` edge
 after ``rst_core_n`` rises always gets ERROR, because the core leaves reset
@@ -1431,8 +1442,9 @@ testbench must accept either.
      - As for the last tag. A read behind a waiting write waits too, even
        though it needs no line.
    * - A tag or line is freed while a request waits for one
-     - The waiting request can take it from the next cycle on. Which free
-       tag or line a request takes is free.
+     - The waiting request can take it from the second cycle after the
+       event that completed the old transaction. Which free tag or line a
+       request takes is free.
    * - A PCrdGrant and a RetryAck of one type on consecutive cycles,
        RetryAck first
      - The grant sees the new waiting entry and picks among all entries

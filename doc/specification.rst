@@ -11,14 +11,14 @@ with AllowRetry clear. Responses and read data come back by link tag, and
 the bridge restores the requester's source and transaction IDs before they
 leave on the mesh.
 
-The block is one flat level in ASAP7 with about 48,000 placed cells and ten
-SRAM macros. The base revision is designed to close at 1.02 GHz, and the
-second revision to reach 1.06 GHz by timing ECO on the routed base
-database. Every limit applies to this
-one level.
+The block is one flat level in ASAP7 with ten SRAM macros and about 48,000
+placed cells planned. The base revision is designed to close at 1.02 GHz,
+and the second revision to reach 1.06 GHz by timing ECO on the routed base
+database. Every limit applies to this one level.
 
 What you see at the ports and registers, with every field, flow, bound and
-race, is stated in the Interface chapter.
+race, is stated in the Interface chapter. This chapter describes how the
+RTL is built.
 
 Design overview
 ---------------
@@ -26,10 +26,11 @@ Design overview
 Per cycle the bridge takes one request and one write-data beat from the
 mesh and moves one 64-byte chunk in each direction. A request that the mesh
 sends against a credit waits in the REQ ingress queue until a link tag is
-free and, for a write, a dataless request or an ordered read, a line as
-well. At allocation the bridge writes the request into the request store,
-the requester's IDs into the reverse tag map and, where the request has a
-line, into the response table. The first issue goes straight to the packer.
+free. A write, a dataless request or an ordered read also needs its tag's
+line to be free. At allocation the bridge writes the request into the
+request store, the requester's IDs into the reverse tag map and, where the
+request has a line, into the response table. The first issue goes straight
+to the packer.
 
 Write beats go into the data line of their tag, and leave on the link once
 the far side has answered with DBIDResp and every expected beat is in. The
@@ -39,9 +40,9 @@ data slot and is remapped through the reverse map. Each slot has its own
 lookup every cycle, so neither waits for the other.
 
 RetryAck sets an entry waiting on its credit type. PCrdGrant picks one
-waiting entry of that type round-robin, clears it in the same cycle and puts
-it on the reissue queue. A grant that finds no waiting entry is banked for
-its type and taken by the next RetryAck of that type.
+waiting entry of that type round-robin, clears it in the same cycle and
+hands it to the reissue queue. A grant that finds no waiting entry is banked
+for its type and taken by the next RetryAck of that type.
 
 Units
 -----
@@ -52,25 +53,38 @@ them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 22 26 52
 
    * - Unit
      - Instance
      - Job
    * - mesh ingress
      - ``u_mesh_ingress``
-     - Takes REQ and DAT flits against the credits it has handed out and
-       holds them in two 8-entry flop queues. Returns credits and runs the
-       inbound link activation.
-   * - tag allocator
-     - part of ``u_tracker``
-     - Picks a free tag and, where needed, a free line, and marks both used
-       in the same cycle.
+     - Takes REQ and DAT flits against the credits it has handed out.
+       Holds requests in an 8-entry flop queue and passes write beats from
+       its pin register to the write-data store. Returns credits.
+   * - mesh link
+     - ``u_mesh_link``
+     - Runs the link activation handshake of both mesh directions.
    * - tracker
      - ``u_tracker``
-     - Keeps each entry's state in flops, takes RetryAck, PCrdGrant,
-       DBIDResp, Comp, ReadReceipt and CompData, makes the grant pick and
-       banks unmatched grants.
+     - Keeps each entry's state in flops and takes RetryAck, PCrdGrant,
+       DBIDResp, CompDBIDResp, Comp, ReadReceipt, CompData and the mesh's
+       write beats.
+   * - tag allocator
+     - ``u_tracker.u_tag_alloc``
+     - Offers a free tag for each kind of request, marking its line used
+       where the request needs one.
+   * - grant pick
+     - ``u_tracker.u_grant_pick``
+     - Keeps each entry's waiting flag and credit type, makes the grant
+       pick and banks unmatched grants.
+   * - reissue queue
+     - ``u_tracker.u_reissue_queue``
+     - Holds grant winners until the request store can read them.
+   * - link read pick
+     - ``u_tracker.u_line_release``
+     - Picks the next released write beat for the link.
    * - request store
      - ``u_request_store``
      - Link requests for reissue.
@@ -93,11 +107,12 @@ them.
        drives the adapter.
    * - unpacker
      - ``u_unpacker``
-     - Splits each received chunk into its response slot and data slot.
+     - Splits each received chunk into its response slot and data slot,
+       and drops every chunk until the link reset marker has returned.
    * - mesh egress
      - ``u_mesh_egress``
      - Sends local DBIDResp and Comp, remapped responses and remapped read
-       data against the mesh's credits. Runs the outbound link activation.
+       data against the mesh's credits.
    * - register block
      - ``u_register_block``
      - AHB-Lite slave on ``clk_fabric``. The registers and counters it
@@ -109,8 +124,8 @@ them.
 
 SRAMs are instantiated only inside the wrappers ``c2c_regfile_128x64`` and
 ``c2c_ram_64x256``, clock gates only inside ``c2c_clock_gate``, and
-synchronizers only inside ``c2c_sync`` and ``c2c_reset_sync``. Every flop is
-reset synchronously except in the reset synchronizers.
+synchronizers only inside ``c2c_sync`` and ``c2c_reset_sync``. Every flop
+that has a reset is reset synchronously, except in the reset synchronizers.
 
 Pipelines
 ---------
@@ -151,19 +166,132 @@ from the product's remote-memory latency budget.
      - Spare, for the distance from the store to the packer.
      - 
 
-The grant pick is a one-cycle loop across all entries: the winner is picked
+The grant pick is a one-cycle loop across all entries. The winner is picked
 and cleared in the cycle the grant reaches the tracker, so a grant in the
-next cycle never picks it again. The tag free list has the same shape. A
-forwarded response takes TXRSP ahead of the bridge's own DBIDResp, and at
-most one arrives per cycle, so it never waits.
+next cycle never picks it again. The tag allocator has the same shape. A
+forwarded response takes TXRSP ahead of the bridge's own DBIDResp and local
+Comp. At most one arrives per cycle, so with the mesh's credits in hand it
+never waits.
 
-A first issue leaves the REQ queue into allocation, which writes the
-request store, the reverse map and, where needed, the response table in the
-same cycle and hands the link request to the packer. A reissue takes the
-request slot ahead of a first issue. A mesh write beat is registered at the
-pins and written into its macro on the next edge, and always wins its
-macro. Each cycle the link read takes any beat of any released line whose
-macro is not being written.
+A first issue leaves the REQ queue at allocation. The allocated request is
+registered beside the queue, and at the next edge it is written into the
+request store, the reverse map and, where needed, the response table, and
+taken into the packer's first-issue register. A reissue takes the request
+slot ahead of a first issue. A mesh write beat is registered at the pins,
+registered again beside the write-data macros and written into its macro
+at the following edge. The mesh write always wins its macro. Each cycle
+the link read takes any beat of any released line whose macro is not being
+written.
+
+Tracker
+-------
+
+Tags and lines
+~~~~~~~~~~~~~~
+
+The tracker has ``TRACKER_ENTRIES`` entries (160 as built), one for each
+link tag. There are 128 lines, each with a data line in the write-data and
+byte-enable stores and an entry in the response table. The line of tag T is
+always T[6:0], so tags T and T + 128 share a line (tags 0 to 31 and 128 to
+159 at 160 entries). The allocator never lets both tags of a pair hold the
+line at once. No entry has a line field, and the stores and the response
+table are addressed straight from the tag.
+
+Because the line is tied to the tag, a request that needs a line can be
+refused while a line is free. That line's tags are then all held by
+requests that need no line. At 160 entries this happens only while at least
+128 tags are in use.
+
+Allocation
+~~~~~~~~~~
+
+The allocator keeps two registered candidates, both as an index and
+one-hot, and refreshes them every cycle from the free tags with this
+cycle's allocation already removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Candidate
+     - Tag offered
+   * - line
+     - The lowest free tag whose line is free. Taken by writes, dataless
+       requests and ordered reads.
+   * - plain
+     - The lowest free tag whose line its partner already holds, or else
+       the line candidate. Taken by unordered reads, which keeps free
+       lines for the requests that need them.
+
+The head of the REQ queue takes one of the two by its class, and one
+request can be allocated in every cycle, back to back. An entry takes its
+last event at one edge and clears at the next, and the candidates see it
+free one edge later. A tag is therefore offered again two cycles after the
+event that completed it.
+
+An entry completes as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Request
+     - Completes when
+   * - write
+     - Its completion has been forwarded and every beat has been sent on
+       the link.
+   * - dataless
+     - Its Comp has been forwarded.
+   * - read
+     - Every CompData beat has been forwarded, and for an ordered read its
+       ReadReceipt as well.
+
+Grant pick and reissue
+~~~~~~~~~~~~~~~~~~~~~~
+
+A RetryAck or PCrdGrant is taken from the receive register (edge 1) and
+registered beside the entries (edge 2) with its tag and type. The
+round-robin pointer of its type is registered with it, and where the pick
+of that cycle updates the same pointer, the winner is taken in its place.
+Each entry keeps its waiting flag, its credit type and a match bit. The
+match bit compares the entry's type with the next event's type a cycle
+ahead, from a second copy of the pin register's PCrdType field.
+
+At edge 3 the pick runs over the entries that wait and match. It searches
+above the pointer and from tag 0 in parallel, each a find-first in groups
+of 16, and takes the first entry above the pointer, or else the first from
+0. The winner's waiting flag is cleared and the pointer takes its tag.
+After reset every pointer stands at the top index, so the first search of
+each type starts at tag 0.
+
+The winner is loaded into the reissue head register, which the request
+store reads at edge 4. A winner that finds the head busy is parked on a
+flag of its own entry. Parked entries leave round-robin by tag, ahead of
+new winners. Every entry has its flag, so the queue can never refuse a
+winner.
+
+A grant that finds no entry waiting is banked in a 9-bit counter for its
+type, one counter for each of the 16 types. A counter stops at 511, and a
+further grant of that type is dropped. A RetryAck that finds a banked
+credit takes it at once, and its entry goes to the reissue head without
+waiting.
+
+A RetryAck that arrives after the entry's DBIDResp or Comp is accepted as
+for a first issue and is not counted as a protocol error. This is a known
+gap in the error checks.
+
+Link read pick
+~~~~~~~~~~~~~~
+
+A write's beats become ready for the link once the far side's DBIDResp or
+CompDBIDResp has arrived and every expected beat is in. Each of the four
+write-data macros has its own round-robin pick over its 64 lines. A second
+round-robin pick then chooses among the macros that are not being written
+in this cycle. Each macro is read at the line of its own pick, so only the
+final choice waits for the write.
+
+The STATUS count of tags in use is a pipelined population count, two
+cycles behind the entries.
 
 Memories
 --------
@@ -181,8 +309,9 @@ Memories
      - ``fakeregfile_128x64`` (two-port)
      - 4
      - 256 entries of 128 bits in two banks of two halves. Entry T is at
-       address T[6:0] of bank T[7], bits [63:0] in one macro and [127:64] in
-       the other. Each entry holds the link request (127 bits).
+       address T[7:1] of bank T[0], bits [63:0] in one macro and [127:64]
+       in the other. Each entry holds link request bits [112:0], up to
+       RSVDC. The marker and zero bits are not stored.
      - One write at allocation, one read for a reissue.
    * - write-data store
      - ``fakeram7_64x256`` (single-port)
@@ -230,7 +359,10 @@ entry it writes, because a newly allocated tag cannot be waiting for a
 grant. A reverse-map lookup can meet a write to the other tag of its word,
 and then gets the old word, whose half for the looked-up tag the masked
 write leaves unchanged. The byte-enable and write-data stores are read only
-for released lines, which receive no further writes.
+for released lines. A released line's last beat can still be on its way
+into its macro, but that macro is then busy and is not read. A byte-enable
+read of the line's other beat in that cycle gets the old word, whose half
+for that beat the masked write leaves unchanged.
 
 The macros' Liberty is a typical view only (0.7 V, 25 C), so every path
 through them carries a 10% derate and every figure that rests on them is an
@@ -256,8 +388,64 @@ setup in that view. With the derate that is 240 ps and 55 ps.
 
 The macros occupy 7,910 um2 in all. A path launched by a macro leaves about
 584 ps of logic and wire at 0.943 ns (943 ps less 240 ps, 30 ps setup,
-30 ps uncertainty and 30 ps clock derate, divided by 1.05), so the read data
-is registered beside the macro before it travels. This is an estimate.
+30 ps uncertainty and 30 ps clock derate, divided by 1.05). This is an
+estimate. The reverse map's output is registered beside the map. The
+request store's and the write-data store's outputs are not registered
+beside the macros. They run to the packer's reissue and link data queues
+in the cycle after the read. The write data passes a 4:1 multiplexer whose
+one-hot select is held in four registered copies, one for each quarter of
+the bits.
+
+Queues
+------
+
+Every queue is a flop FIFO with one clock gate for each entry. Where a
+queue is fed by a pipeline that cannot stall, the sender reserves room when
+the item starts, and the queue's ready flag is registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Queue
+     - Entries
+     - Depth reason
+   * - REQ ingress
+     - 8
+     - One for each REQ credit. Full rate with the mesh's share of the
+       credit loop at most 5 edges and the bridge's at most 3.
+   * - packer, first issues
+     - 4
+     - An allocation reaches the queue three edges later, so three are
+       always in flight at one per cycle and the registered ready needs a
+       fourth place.
+   * - packer, reissues
+     - 3
+     - A store read lands two edges after it starts, so two are always in
+       flight and the registered ready needs a third place.
+   * - packer, link data
+     - 3
+     - As the reissue queue.
+   * - egress, own responses
+     - 4
+     - A local DBIDResp or Comp reaches the queue two edges after
+       allocation, so three places keep one per cycle. The fourth covers a
+       cycle in which a forwarded response takes TXRSP first.
+   * - egress, forwarded responses
+     - 4
+     - The smallest depths at which ``d2d_rx_ready`` stays high while the
+       mesh takes one flit per cycle, counting the flits already between
+       the pins and the queue.
+   * - egress, CompData
+     - 5
+     - As the forwarded responses.
+
+DAT has no ingress queue. A write beat never waits, because the mesh write
+always wins its macro, so the DAT path is the pin register and one register
+beside the macros, with 8 DAT credits counted at the mesh. Credit return
+flits (opcode 0 on REQ or DAT) free their credit and never enter a queue.
+``d2d_rx_ready`` is a flop, computed from the items in flight and the egress
+queues' occupancy.
 
 Clocking
 --------
@@ -287,12 +475,15 @@ The two clocks are asynchronous. They meet only in the register block,
 where the request, the acknowledge and the core's reset state cross through
 ``c2c_sync`` and the address, write data and read data are held steady by
 the handshake for at least two cycles of the receiving clock before they are
-used. The constraints therefore treat the two clocks as asynchronous groups.
+used. The raw ``rst_core_n`` is synchronized into ``clk_fabric`` as well, so
+that an access ends with ERROR during a core reset even with ``clk_core``
+stopped. The constraints treat the two clocks as asynchronous groups.
 
 Clock gates are integrated clock-gate cells (``ICGx1``) behind
-``c2c_clock_gate``, one for each group of tracker entries and one for each
-wide pipeline register. Their test-enable pin is ``test_mode``, which holds
-every gate open for scan.
+``c2c_clock_gate``, 172 in all. There is one for each wide pipeline
+register, one for each FIFO entry and one for each of the 128 response-table
+entries, in place of load-enable multiplexers. The tracker has none. Their
+test-enable pin is ``test_mode``, which holds every gate open for scan.
 
 Every stage is designed for the ECO's 0.943 ns, so that the late change
 needs only sizing, Vt swaps, buffering and moves. `Sizes and margins`_
@@ -307,13 +498,33 @@ asynchronous set or clear, so that they catch the reset at once, also
 between edges and with the clock stopped. Note that this cell's output
 ``QN`` is inverted: with SETN low ``QN`` is 0, with RESETN low ``QN`` is 1,
 and after an edge ``QN`` is the inverse of D. Two plain flops on the same
-clock follow. Only the last one's output resets the domain's logic and
-gates the port handshake outputs (``d2d_rx_ready``, ``d2d_tx_valid``, the
-mesh ``flitv``, ``lcrdv`` and link activation outputs), so the reset
-reaches thousands of synchronous reset inputs and the ports on a timed path
-just after a clock edge. The domain enters reset on the second edge after
-the pin falls and leaves it on the fourth edge after the pin rises.
-``test_mode`` selects the raw pin in place of the synchronizer.
+clock follow. The last one's output resets the domain's logic, so the reset
+reaches thousands of synchronous reset inputs on a timed path just after a
+clock edge.
+
+The core synchronizer also builds five copies of that last flop, one for
+each unit that drives port handshake outputs: the mesh link
+(``mesh_rxlinkactiveack``, ``mesh_txlinkactivereq``), the mesh ingress
+(``mesh_rxreq_lcrdv``, ``mesh_rxdat_lcrdv``), the mesh egress (the mesh
+``flitv`` outputs), the packer (``d2d_tx_valid``) and the unpacker
+(``d2d_rx_ready``). Each copy gates only its own unit's outputs and is
+placed beside them. A single gating flop would drive a net along the whole
+north edge, and a tap of the domain's reset tree would arrive late, and
+neither fits the port budget. The copies load from the same third flop, so
+they change at the same edge as the domain reset.
+
+The domain therefore enters reset, and its ports are gated, on the second
+edge after the pin falls. It leaves reset on the fourth edge after the pin
+rises. Transfers at the first two edges after the pin falls are taken and
+then lost in the reset. The mesh and the adapter run on ``clk_core``, so no
+transfer happens while that clock is stopped. The fabric synchronizer has
+no copies, because the AHB-Lite outputs are registered and reset with the
+domain.
+
+``test_mode`` selects the raw pin in place of the synchronizer for the
+domain reset. The port copies stay outside that selection, because the
+multiplexer would not fit the port budget, and in test the scan chains
+control them.
 
 A core reset discards the tracker, the stores' contents and the registers.
 After it the bridge sends a link reset marker, drops every received chunk
@@ -321,36 +532,50 @@ until the far side returns it, and only then activates the mesh link, from
 STOP and only once the mesh's side has been seen in STOP. The bridge then
 stays disabled until software sets ENABLE. A fabric reset alone resets the
 AHB-Lite slave and ends any access in flight, and the core keeps running
-with its configuration unchanged. The Interface chapter states what each
-port does during and after each reset.
+with its configuration unchanged. The Interface chapter (Resets) states
+what each port does during and after each reset.
+
+The register block learns of a core reset in two ways. The core holds a
+reset notice until the fabric echoes it, so even a short core reset ends
+the access that waited on it. The raw pin is synchronized into
+``clk_fabric`` too, for the case of a stopped core clock. After
+``rst_core_n`` rises, accesses end with ERROR for about 6 ``clk_fabric``
+cycles, until the notice has cleared and crossed back. In simulation the
+first access to end OKAY completed 36 ns after the pin rose.
 
 Full scan uses 16 chains stitched by location after the first global
-placement. Chain 15 holds the fabric domain and chains 0 to 14 hold the
-core, so no chain crosses a clock domain, and no chain ends on the first
-stage of a synchronizer. The reset synchronizers are the only flops outside
-the chains. The core chains are of about equal length. The scan ports
-are in the RTL from the start, with ``scan_out`` tied low until the chains
-are stitched. Shift runs at 100 MHz on both clocks.
+placement. Chain 15 holds the 68 flops of the fabric domain and chains 0 to
+14 hold the core, about 1,012 flops each, so no chain crosses a clock
+domain and no chain ends on the first stage of a synchronizer. The four
+asynchronous flops of the two reset synchronizers are the only flops
+outside the chains. The scan ports are in the RTL from the start, with
+``scan_out`` tied low until the chains are stitched. Shift runs at 100 MHz
+on both clocks.
 
 Floorplan
 ---------
 
 The outline comes from cell and macro area at 50% starting utilization,
-with the width about 2.5 times the height. The plan's estimate is
+with the width about 2.5 times the height. The plan's estimate was
 8,000 um2 of cells and 7,910 um2 of macros:
 
    core area = (8,000 + 7,910) / 0.5 = 31,820 um2
 
    height = sqrt(31,820 / 2.5) = 112.8 um, width = 2.5 x 112.8 = 282 um
 
-The first synthesis replaces the cell estimate, and the outline is fixed from
-its figure by the same rule at RTL freeze.
+The floorplan step applies the same rule to the synthesized netlist, with
+every flop counted as its scan twin, and rounds the height up to an even
+number of rows and the width up to whole sites. At the first placement
+(160 entries) that gave a core of 289.17 x 116.10 um (aspect 2.49) inside
+a die of 291.33 x 118.26 um, with 49.8% utilization at the start. The
+outline is fixed from the netlist at RTL freeze, and this section will then
+give its final figure. Until then each synthesis may move it slightly.
 
 All data ports are on the north edge, 1,976 pins, in the neighbours' bit
-order from west to east. At 282 um that is 0.143 um per pin. The pins
-alternate between M5 (48 nm pitch) and M7 (64 nm pitch), so each layer
-carries a pin every 0.285 um, which leaves about 5 M5 tracks and 4 M7 tracks
-between neighbouring pins of one layer.
+order from west to east. At the first placement's width they stand
+0.146 um apart. The pins alternate between M5 (48 nm pitch) and M7 (64 nm
+pitch), so each layer carries a pin every 0.292 um, about six M5 tracks or
+four and a half M7 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -362,28 +587,35 @@ between neighbouring pins of one layer.
      - Ports
    * - adapter transmit
      - 514
-     - 73.4
+     - 75.0
      - ``d2d_tx_data``, ``d2d_tx_valid``, ``d2d_tx_ready``
    * - adapter receive
      - 514
-     - 73.4
+     - 75.0
      - ``d2d_rx_data``, ``d2d_rx_valid``, ``d2d_rx_ready``
    * - mesh inputs
      - 502
-     - 71.6
+     - 73.2
      - REQ and DAT flits with valids, TX credits, activation inputs
    * - mesh outputs
      - 446
-     - 63.6
+     - 65.1
      - RSP and DAT flits with valids, RX credits, activation outputs
 
 The west edge carries AHB-Lite (93 pins), both clocks, both resets and the
-test ports (38 pins), 131 pins over 113 um, on M4 and M6. The south and east
-edges face the PHY and the seal ring and carry no pins.
+test ports (38 pins), 131 pins on M4 and M6, about 0.5 um apart from the
+north corner down to the top of the macro row. The south and east edges
+face the PHY and the seal ring and carry no pins.
 
 Every macro is placed unrotated or mirrored about its vertical axis,
-because its signal pins are on M4 at its left edge. Each macro's pin edge
-faces a channel of standard cells. The macros block M1 to M4, so horizontal
+because its signal pins are on M4 at its left edge. The ten macros form one
+row along the south edge, from west to east: the four request store
+macros, the byte-enable store, the four write-data macros and the reverse
+map. Each macro's pin edge faces a channel of standard cells. Neighbouring
+macros either face one shared channel or abut back to back. The channels
+before the register files are 14.04 um wide, and the channels before the
+write-data macros share the rest of the width, because each of them
+carries over twice as many pins. The macros block M1 to M4, so horizontal
 signal routing over them has M6 alone.
 
 .. list-table::
@@ -399,14 +631,13 @@ signal routing over them has M6 alone.
      - The ports are here, and M4 and M6 run east to west over cells, not
        macros.
    * - south edge, west
-     - Request store, two mirrored pairs placed back to back with their pin
-       edges outward.
+     - Request store.
      - It is read only for reissues, which leave through the packer above.
    * - south edge, centre
-     - Write-data store, each macro with its own pin channel, and the
-       byte-enable store.
+     - Byte-enable store and write-data store, each macro with its own pin
+       channel.
      - Between the mesh inputs that write it and the packer that reads it.
-   * - south edge, east of centre
+   * - south edge, east end
      - Reverse tag map.
      - Between the unpacker that looks it up and the egress that uses the
        result.
@@ -436,20 +667,21 @@ straps together. Over a macro the M9 straps reach the macro's horizontal M4
 supply stripes by via stacks in the same way.
 
 The grid is fed at bump positions on M9, which the IR check uses as its
-sources, and not along every strap. The bumps stand on a regular pitch of
+sources, and not along every strap. The bumps stand on a regular grid of
 about 40 um over the core:
 
-   columns = round(282 / 40) = 7, column pitch = 282 / 7 = 40.3 um
+   columns = round(core width / 40), rows = round(core height / 40)
 
-   rows = round(113 / 40) = 3, row pitch = 113 / 3 = 37.7 um
+   column pitch = core width / columns, row pitch = core height / rows
 
-Bump site (i, j) is at x = (i + 0.5) x 40.3 um and y = (j + 0.5) x 37.7 um
-from the core's lower left corner, for i = 0 to 6 and j = 0 to 2, 21 sites
-in all. At each site one VDD bump lands on the nearest VDD M9 strap and one
-VSS bump on the nearest VSS M9 strap. No cell is then more than about 28 um
-(half the diagonal of a 40.3 by 37.7 um cell of the bump grid) from a bump
-of each net. The pitch is recomputed by the same rule when the outline is
-fixed.
+Bump site (i, j) is at x = (i + 0.5) x column pitch and y = (j + 0.5) x
+row pitch from the core's lower left corner. At each site one VDD bump
+lands on the nearest VDD M9 strap and one VSS bump on the nearest VSS M9
+strap. For the first placement's core of 289.17 x 116.10 um that is 7
+columns 41.31 um apart and 3 rows 38.70 um apart, 21 sites in all, and no
+cell is more than about 28 um (half the diagonal of one cell of the bump
+grid) from a bump of each net. The final positions follow from the outline
+fixed at RTL freeze.
 
 Static IR drop is held to 3% per rail, with 3 mW charged to each SRAM
 macro and the cell power taken from the workload run's activity. The 3%
@@ -507,17 +739,75 @@ Port budgets
 The inside figure is the period less the outside share and the setup
 uncertainty, and it must also hold the port register's clock to output or
 setup time. Every port is therefore registered within a few microns of its
-pin, and ``d2d_tx_ready`` drives only the enables of the transmit register
-and its skid register.
+pin, ``d2d_tx_ready`` drives only the enables of the transmit register and
+its skid register, and each unit gates its handshake outputs from its own
+copy of the reset (`Resets and test`_).
 
-Tracker and lines
-~~~~~~~~~~~~~~~~~
+Tracker size
+~~~~~~~~~~~~
 
 At one request per cycle the tags limit the rate only when a request holds
 its tag for more than ``TRACKER_ENTRIES`` cycles. With 256 tags that is
 241 ns of far-side round trip at 1.06 GHz, and with 160 tags it is 151 ns.
 At the workload half the requests are writes, which need a line, so 128
 lines last the same 256 cycles.
+
+``TRACKER_ENTRIES`` is 160. The rule was to take the value within 160 to
+256 whose placed cell count is closest to the planned 48,000. The tracker
+sets most of the block's size, and the first synthesis gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - First synthesis
+     - 256 entries
+     - 160 entries
+   * - cells
+     - 65,486
+     - 49,496
+   * - of which in the tracker
+     - 38,959
+     - 25,223
+   * - registers
+     - 17,193
+     - 15,252
+
+Both counts lie above 48,000 and fall with the entry count, so the smallest
+allowed value is the closest. The table below gives the first synthesis and
+placement at 160 entries, before the timing changes of the grant,
+allocation and link-read paths. The current RTL synthesizes to 50,491 cells
+at a 943 ps clock.
+
+.. list-table:: First synthesis and placement, 160 entries
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - synthesized cells
+     - 49,496 (15,252 registers, 172 clock gates, 10 macros)
+   * - synthesized area, macros included
+     - 15,419 um2
+   * - placed cells
+     - 55,238, and 4,272 taps
+   * - placed cells by Vt
+     - 18,719 LVT, 36,519 RVT, 0 SLVT
+   * - core
+     - 289.17 x 116.10 um
+   * - utilization
+     - 49.8% at the start, 51.8% placed
+   * - worst setup slack at 0.980 ns, SS, ideal clocks, scan flops, derate
+       and uncertainty
+     - +6.6 ps (``u_tracker.u_tag_alloc``, line candidate to plain
+       candidate)
+
+About 14,000 of the placed cells are inverters beside flops. ASAP7's flops
+have only an inverted output (QN), and synthesis keeps every register's RTL
+polarity, because the equivalence check pairs registers by name.
+
+Other sizes
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -526,23 +816,22 @@ lines last the same 256 cycles.
    * - Parameter
      - Value
      - Rule
-   * - ``TRACKER_ENTRIES``
-     - 256 (planned). Set after the first synthesis.
-     - The value within 160 to 256 whose placed cell count is closest to
-       48,000.
-   * - REQ ingress queue
-     - 8 entries, 8 credits
+   * - REQ credits
+     - 8
+     - One for each entry of the REQ ingress queue.
+   * - DAT credits
+     - 8
      - Full rate with the mesh's share of the credit loop at most 5 edges
-       and the bridge's at most 3.
-   * - DAT ingress queue
-     - 8 entries, 8 credits
-     - As the REQ queue.
+       and the bridge's at most 3. Write beats never wait, so no queue
+       stands behind them.
    * - Outbound credits held
      - up to 15 for each channel
      - The CHI maximum.
    * - Banked grants
-     - one counter for each of the 16 credit types
+     - up to 511 for each of the 16 credit types
      - A grant can overtake its RetryAck.
+
+The internal queues are sized in `Queues`_.
 
 Throughput
 ~~~~~~~~~~
@@ -553,7 +842,8 @@ offered per cycle) every channel runs at one transfer per cycle. This
 includes the reverse-map lookup, which serves one read beat per cycle, and
 TXRSP, which carries one local DBIDResp and one forwarded Comp per write, so
 a lost cycle on any of them shows in the figure. The bar is 64.4 GB/s, 95%
-of the peak. The Interface chapter defines the figure.
+of the peak. The Interface chapter (Latency and throughput) defines the
+figure.
 
 Cell mix
 ~~~~~~~~
@@ -562,6 +852,51 @@ The SLVT cap is 28% of cells. The base closes with at most 15% SLVT cells,
 which leaves room under the cap for the ECO's Vt swaps. The ECO rounds
 change at most 5% of instances in all, and logic, macro and pin placement,
 the power grid and the clock tree stay frozen.
+
+Departures from the plan
+------------------------
+
+The RTL departs from the plan in these places. The sections above describe
+the RTL as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Plan
+     - RTL, and why
+   * - line of a tag
+     - A separate line, taken from a free list of 128 in the same cycle as
+       the tag.
+     - The line is always tag[6:0]. This removed the line field and the
+       line free list, about 16,000 cells. A request that needs a line can
+       be refused while a line is free, but only while at least 128 of the
+       160 tags are in use (`Tags and lines`_).
+   * - DAT ingress
+     - An 8-entry queue, like REQ.
+     - No queue. A write beat never waits, because the mesh write always
+       wins its macro, so the pin register and one register beside the
+       macros suffice, with 8 DAT credits.
+   * - port gating in reset
+     - Straight from the asynchronous synchronizer stage, so ports stop at
+       once, even with the clock stopped.
+     - From copies of the synchronizer's last plain flop, so ports stop on
+       the second edge after the reset falls. A reset that falls just
+       before an edge would otherwise reach the handshake outputs on an
+       untimed path, inside the partner's setup window. Transfers at the
+       first two edges are taken and then lost in the reset. The neighbours
+       run on ``clk_core``, so nothing transfers while it is stopped.
+   * - AHB-Lite after a core reset
+     - Accesses end with ERROR during the reset.
+     - Accesses also end with ERROR for about 6 ``clk_fabric`` cycles after
+       the reset ends, while the reset notice clears. Software polls STATUS
+       until an access ends OKAY.
+   * - clock gates
+     - One for each group of tracker entries and one for each wide
+       pipeline register.
+     - None in the tracker. One for each wide pipeline register, FIFO
+       entry and response-table entry.
 
 Verification
 ------------
