@@ -1166,8 +1166,12 @@ AllowRetry = 0 and PCrdType = P, and each reissue sent is counted in
 REISSUES. Reissues leave in the order they were picked, one per cycle under
 back-to-back grants, while the transmit side takes every chunk. A winner
 that finds the reissue queue's head busy (for example while
-``d2d_tx_ready`` is low) is parked, and parked winners leave ahead of new
-ones, round-robin by tag, so the order of parked reissues is free.
+``d2d_tx_ready`` is low) is parked, and so is every winner picked while
+any entry is parked. Parked entries leave ahead of new winners, one each
+time the head frees, round-robin by tag: the lowest parked tag above the
+tag of the last parked entry to leave, or, if there is none, the lowest
+parked tag. After reset no parked entry has left, so the first one to leave
+is the lowest parked tag.
 
 The pick is round-robin within each credit type. Each type keeps the tag of
 its last winner. The next winner is the waiting entry of that type with the
