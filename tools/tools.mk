@@ -30,3 +30,10 @@ equivalence: $(RESULTS)/3_place.odb
 	tclsh tools/eqcheck_job.tcl job $(realpath $(FLOW))/synth_stages $(EQCHECK_BUDGET_S) > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/eqcheck.log 2>&1; status=$$?; \
 	  tail -5 $(realpath $(LOGS))/eqcheck.log; exit $$status
+
+# laypnr's own steps after the detailed route (finish_route, repair_routed_timing), which the
+# routing script sources where this names them
+export ROUTE_HOOK := tools/route_hook.tcl
+
+# $(call stream_out,LOG): GDS of the final database by laypnr's own write_gds, with the cells' layouts
+stream_out = laypnr -exit -no_init -log $(1) tools/write_gds.tcl > /dev/null 2>&1 || { tail -20 $(1); exit 1; }
