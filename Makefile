@@ -15,7 +15,6 @@ export REPORTS_DIR := $(abspath $(REPORTS))
 
 RTL := $(sort $(wildcard rtl/*.v))
 SETTINGS := $(addprefix flow/settings/,platform.tcl floorplan.tcl pdn.tcl place.tcl)
-LATE_SETTINGS := $(SETTINGS) $(addprefix flow/settings/,cts.tcl route.tcl finish.tcl)
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -45,15 +44,20 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc flow/settings/platform.tcl,$(SYNTHESIS_VERSION)))
-$(eval $(call content_stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.tcl flow/checks.tcl constraints/func.sdc $(SETTINGS),$(LAYOUT_VERSION)))
+# Run-time copy of the register file's abstract, which every stage reads
+MACRO_LEF := $(FLOW)/platform/fakeregfile_128x64.lef
+$(MACRO_LEF): scripts/macro_lef.tcl
+	tclsh scripts/macro_lef.tcl $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $@
+
+$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc flow/settings/platform.tcl $(MACRO_LEF),$(SYNTHESIS_VERSION)))
+$(eval $(call content_stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.tcl flow/checks.tcl constraints/func.sdc $(SETTINGS) $(MACRO_LEF),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,pdn,$(RESULTS)/2_1_floorplan.odb flow/pdn.tcl flow/checks.tcl $(SETTINGS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,place,$(RESULTS)/2_2_pdn.odb flow/place.tcl flow/checks.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION)))
-LAYOUT_SCRIPTS := flow/checks.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc $(LATE_SETTINGS)
+LAYOUT_SCRIPTS := flow/checks.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS) flow/settings/cts.tcl
 $(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
-$(eval $(call content_stamp,grt,$(RESULTS)/4_cts.odb flow/route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
-$(eval $(call content_stamp,route,$(RESULTS)/5_1_grt.odb flow/route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
-$(eval $(call content_stamp,finish,$(RESULTS)/5_2_route.odb flow/finish.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,grt,$(RESULTS)/4_cts.odb flow/route.tcl flow/settings/route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,route,$(RESULTS)/5_1_grt.odb flow/route.tcl flow/settings/route.tcl tools/route_hook.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,finish,$(RESULTS)/5_2_route.odb flow/finish.tcl flow/settings/finish.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
 
 # Stages. Synthesis reads a copy of the RTL, which the equivalence check reads too, so that both
 # see the same text even where rtl/ changes during a run.
@@ -109,10 +113,10 @@ VIEW_CORNERS := SS TT FF
 
 views: $(VIEWS)/maltese_c2c.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/maltese_c2c_$(corner).lib) $(RESULTS)/6_final.gds
 
-$(VIEWS)/maltese_c2c.lef: $(RESULTS)/6_final.odb flow/views.tcl
+$(VIEWS)/maltese_c2c.lef: $(RESULTS)/6_final.odb flow/views.tcl flow/settings/finish.tcl
 	VIEW=common $(call layout,flow/views.tcl,$(LOGS)/views_common.log)
 
-$(VIEWS)/maltese_c2c_%.lib: $(RESULTS)/6_final.odb flow/views.tcl
+$(VIEWS)/maltese_c2c_%.lib: $(RESULTS)/6_final.odb flow/views.tcl flow/settings/finish.tcl
 	VIEW=$* $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
 
 # Floorplan and scan targets on the placed layout, and the same check seen to fail on faults
@@ -147,6 +151,7 @@ doc/images/routed.png: $(RESULTS)/6_final.def scripts/layout_image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/layout_image_routed.log 2>&1
+	convert $@ -colors 64 PNG8:$@
 
 # Checks of every landing
 .PHONY: ci

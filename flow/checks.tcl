@@ -1,7 +1,7 @@
 # Checks shared by the stages
 
 # Read an SDC file in which every query must find something
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs}
   foreach query $queries {
     rename ::$query ::unchecked_$query
@@ -13,7 +13,11 @@ proc read_constraints {file} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $file} message]
+  if {$mode eq ""} {
+    set failed [catch {read_sdc $file} message]
+  } else {
+    set failed [catch {read_sdc -mode $mode $file} message]
+  }
   foreach query $queries {
     rename ::$query {}
     rename ::unchecked_$query ::$query

@@ -137,21 +137,57 @@ dict for {store names} $store_macros {
   dict set store_macros $store [lsort -dictionary $names]
 }
 
-# Share the width left over by macros among the pin channels
+# Give each channel before a register file its fixed width, and share the rest of the width left
+# over by macros among the channels before the RAMs, which carry over twice as many pins.
 set macro_widths 0.0
-set channel_count 0
+set fixed_widths 0.0
+set shared_count 0
 foreach {store position orientation before} $macro_row {
-  set inst [$block findInst [lindex [dict get $store_macros $store] $position]]
-  set macro_widths [expr {$macro_widths + [[$inst getMaster] getWidth] / double($dbu)}]
-  if {$before eq "channel"} {
-    incr channel_count
+  set master [[$block findInst [lindex [dict get $store_macros $store] $position]] getMaster]
+  set macro_widths [expr {$macro_widths + [$master getWidth] / double($dbu)}]
+  if {$before ne "channel"} continue
+  if {[dict exists $channel_widths [$master getName]]} {
+    set fixed_widths [expr {$fixed_widths + [dict get $channel_widths [$master getName]]}]
+  } else {
+    incr shared_count
   }
 }
-set channel_width [expr {floor(($core_width - $macro_widths) / $channel_count / $site_width) * $site_width}]
-puts [format "Floorplan: %d pin channels of %.3f um" $channel_count $channel_width]
-if {$channel_width < $channel_width_min} {
-  error [format "pin channels of %.3f um are narrower than %.1f um" $channel_width $channel_width_min]
+set shared_width [expr {floor(($core_width - $macro_widths - $fixed_widths) / $shared_count / $site_width) * $site_width}]
+proc channel_width {master} {
+  if {[dict exists $::channel_widths $master]} {
+    return [dict get $::channel_widths $master]
+  }
+  return $::shared_width
 }
+foreach {store position orientation before} $macro_row {
+  set master [[[$block findInst [lindex [dict get $store_macros $store] $position]] getMaster] getName]
+  if {$before eq "channel" && [channel_width $master] < $channel_width_min} {
+    error [format "pin channel of %.3f um before %s is narrower than %.1f um" [channel_width $master] $master $channel_width_min]
+  }
+}
+puts [format "Floorplan: %d pin channels of %.3f um before the RAMs" $shared_count $shared_width]
+
+# Raise the macro row from the core's south edge to the first height at which the macros' M4 pins
+# lie on the M4 tracks. Off the tracks, every wire into a register file pin breaks spacing to
+# the pin beside it.
+lassign [track_grid M4 y] track_origin track_step
+set pin_offsets {}
+foreach master $macro_masters {
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    lappend pin_offsets [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    break
+  }
+}
+set pin_offset [lindex $pin_offsets 0]
+foreach offset $pin_offsets {
+  if {abs(fmod($offset - $pin_offset, $track_step)) > 1e-6} {
+    error "the macros' M4 pins lie on different track offsets"
+  }
+}
+set macro_y [expr {$track_origin - $pin_offset + ceil(($core_margin - $track_origin + $pin_offset) / $track_step - 1e-9) * $track_step}]
+puts [format "Floorplan: macro row at %.3f um, pins on the M4 tracks" $macro_y]
 
 # Place the macro row along the south edge of the core
 set placed 0
@@ -160,11 +196,11 @@ foreach {store position orientation before} $macro_row {
   set name [lindex [dict get $store_macros $store] $position]
   set inst [$block findInst $name]
   if {$before eq "channel"} {
-    set x [expr {$x + $channel_width}]
+    set x [expr {$x + [channel_width [[$inst getMaster] getName]]}]
   }
-  place_macro -macro_name $name -location [list $x $core_margin] -orientation $orientation
+  place_macro -macro_name $name -location [list $x $macro_y] -orientation $orientation
   $inst setPlacementStatus FIRM
-  puts [format "Floorplan: %-45s %s at %.3f %.3f" $name $orientation $x $core_margin]
+  puts [format "Floorplan: %-45s %s at %.3f %.3f" $name $orientation $x $macro_y]
   set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
   incr placed
 }

@@ -20,9 +20,36 @@ dict for {layer resistance} $power_layer_resistance {
 set_dont_use [concat $dont_use_cells $place_dont_use_cells]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Thin out the cells in each RAM's pin channel and at its mouth while the cells are spread, where
+# the RAM's 523 pins leave on every M4 track of its edge. The limits go before legalization, which
+# would otherwise count the taps in the channel against them.
+set channel_blockages {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $channel_density [$master getName]]} continue
+  set box [$inst getBBox]
+  set channel_start [$block getCoreArea]
+  set channel_start [$channel_start xMin]
+  foreach other [$block getInsts] {
+    if {![[$other getMaster] isBlock] || $other eq $inst} continue
+    set edge [[$other getBBox] xMax]
+    if {$edge <= [$box xMin] && $edge > $channel_start} {
+      set channel_start $edge
+    }
+  }
+  set region [list [expr {$channel_start / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + $channel_mouth_depth}]]
+  lappend channel_blockages [create_blockage -region $region -max_density [dict get $channel_density [$master getName]]]
+  puts [format "Place: channel %.2f %.2f %.2f %.2f held to %d%% of cells" {*}$region [dict get $channel_density [$master getName]]]
+}
 
 # Place
 global_placement -timing_driven -routability_driven -density $place_density
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Walk back from a pin through buffers, inverters and clock gates to the port or register that drives it
 proc source_of {iterm} {

@@ -17,6 +17,9 @@ set macro_halo {1.08 1.08}
 # Narrowest pin channel in um: rows under 14 um beside a macro get no taps.
 set channel_width_min 14.0
 
+# Width in um of the channels before the register files; the channels before the RAMs share the rest.
+set channel_widths {fakeregfile_128x64 14.04}
+
 # Tap spacing in um on each row, checkerboarded, against the kit's 30 um rule
 set tap_distance 25
 

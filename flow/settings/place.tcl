@@ -16,3 +16,8 @@ set scan_capture_depth 4
 
 # SLVT cells are left to timing repair after the clock tree, under the specification's cap.
 set place_dont_use_cells {*_ASAP7_75t_SL}
+
+# Highest cell density in global placement, in percent, in the pin channel before each RAM, from
+# its south end to this many um above the RAM's top edge
+set channel_density {fakeram7_64x256 40}
+set channel_mouth_depth 6.0

@@ -9,7 +9,11 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeregfile_128x64 fakeram7_64x256}
-set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+
+# The register file's abstract is a run-time copy with its supply stripes clear of the pins, which
+# scripts/macro_lef.tcl writes into the build folder before synthesis.
+set macro_lef_dir [file normalize [file join [file dirname [info script]] .. .. build flow platform]]
+set macro_lefs [list $macro_lef_dir/fakeregfile_128x64.lef $platform_dir/lef/fakeram7_64x256.lef]
 
 # Liberty of one corner, threshold flavours in the order given, macros last
 proc corner_liberty {corner flavours} {

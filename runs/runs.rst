@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup WNS and TNS are at the slow corner
+in the functional mode, hold is the worst over both modes at both corners, all from the flow's
+own timing (placement, global route or extracted parasitics, as the stage gives). Overflow counts
+the gcell edges over the capacity that global routing leaves to detailed routing; no run had an
+edge over its physical tracks. Area is the standard-cell area that the flow reports. The RTL
+changed between some of these runs, so the cell counts differ a little (49,300 to 51,300 cells
+after synthesis).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 10 9 9 9 9 8 10
+
+   * - Run
+     - State
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - placement at 3e90954
+     - committed flow, equal pin channels
+     - 3_place
+     - +6.6 (ideal clocks)
+     - 0
+     - not run
+     - 0 (122% tightest)
+     - not run
+     - 17,379
+   * - `cts_macro_clocks`_, leaf nets
+     - SRAM clocks on the nearest ungated leaf net
+     - 4_cts, stopped before repair
+     - -152.9
+     - -4,530
+     - -228.7
+     - not run
+     - not run
+     - not run
+   * - `cts_macro_clocks`_, own leaf buffers
+     - SRAM clocks on copies of the nearest leaf buffer
+     - 4_cts
+     - +31.2
+     - 0
+     - +5.5
+     - not run
+     - not run
+     - 17,926
+   * - `channels`_, 35% on M2
+     - wider RAM channels, 40% channel limit
+     - 5_1_grt
+     - +50.1
+     - 0
+     - -16.1
+     - 17
+     - not run
+     - 18,480
+   * - `route_markers`_, platform abstract
+     - layer reserve 25/25/20/10/10/10%
+     - 5_2_route
+     - +73.2
+     - 0
+     - +3.5
+     - 7
+     - 2,328
+     - 18,663
+   * - `route_markers`_, stripes clear of pins
+     - register file abstract copy, M8 straps between rails
+     - 6_final
+     - +60.1
+     - 0
+     - +8.9
+     - 5
+     - 0
+     - 18,558
+
+   * - `signoff_layout`_
+     - the run above, sign-off layout checks
+     - sign-off
+     - +72.0
+     - 0
+     - +8.1
+     - not run
+     - 0
+     - 10,523 (cells only)
+
+.. _cts_macro_clocks: cts_macro_clocks.rst
+.. _channels: channels.rst
+.. _route_markers: route_markers.rst
+.. _signoff_layout: signoff_layout.rst
