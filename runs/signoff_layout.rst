@@ -49,6 +49,6 @@ The sign-off timing agrees with the flow's own within 12 ps for setup and 1 ps f
 Figures that rest on the SRAM macros are estimates, since their Liberty is a typical view only.
 Not run here: the function, equivalence, crossing, power, IR drop, DRC and LVS checks and the
 rest of the timing group (sdc, constrained, exceptions, corners, parasitics). The IR check needs
-the workload's activity, and DRC and LVS read the GDS, which laypnr streams out and which has not
+the workload's activity, and DRC and LVS read the GDS, which the router streams out and which has not
 yet been held to the database by the sign-off decks. The clock check took 56 minutes, most of it
 in the port audit of the slow corner.
