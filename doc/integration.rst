@@ -160,11 +160,11 @@ The bridge uses M1 to M7 for signals and M8 and M9 for its power grid, so
 the chip must route no signals over it on M8 or M9. The grid is fed at
 bump sites on M9, on a grid of about 40 um over the core that the
 Specification (Power grid) derives. Each site has one VDD and one VSS
-connection on the nearest M9 strap of that net. On the first placement's
-core of 289.17 x 116.10 um that is 21 sites, at x = (i + 0.5) x 41.31 um and
-y = (j + 0.5) x 38.70 um from the core's lower left corner (i = 0 to 6,
-j = 0 to 2). The outline is fixed at RTL freeze, and the Specification then
-states the final positions.
+connection on the nearest M9 strap of that net. On the frozen core of
+291.384 x 116.640 um (die 293.544 x 118.800 um) that is 21 sites, at
+x = (i + 0.5) x 41.63 um and y = (j + 0.5) x 38.88 um from the core's lower
+left corner (i = 0 to 6, j = 0 to 2), each moved to the nearest strap of its
+net.
 
 The block's static IR drop is held to 3% per rail, measured from these
 sites, with 3 mW charged to each of its ten SRAM macros. That is this

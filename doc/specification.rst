@@ -567,9 +567,12 @@ The floorplan step applies the same rule to the synthesized netlist, with
 every flop counted as its scan twin, and rounds the height up to an even
 number of rows and the width up to whole sites. At the first placement
 (160 entries) that gave a core of 289.17 x 116.10 um (aspect 2.49) inside
-a die of 291.33 x 118.26 um, with 49.8% utilization at the start. The
-outline is fixed from the netlist at RTL freeze, and this section will then
-give its final figure. Until then each synthesis may move it slightly.
+a die of 291.33 x 118.26 um, with 49.8% utilization at the start. At RTL
+freeze the same rule gives the outline that the block keeps: a core of
+291.384 x 116.640 um (aspect 2.50) inside a die of 293.544 x 118.800 um,
+with 9,067 um2 of cells (scan flops counted) and 7,910 um2 of macros, 50.0%
+utilization at the start. Because the RTL is frozen, every rebuild gives
+this outline.
 
 All data ports are on the north edge, 1,976 pins, in the neighbours' bit
 order from west to east. At the first placement's width they stand
@@ -677,11 +680,12 @@ about 40 um over the core:
 Bump site (i, j) is at x = (i + 0.5) x column pitch and y = (j + 0.5) x
 row pitch from the core's lower left corner. At each site one VDD bump
 lands on the nearest VDD M9 strap and one VSS bump on the nearest VSS M9
-strap. For the first placement's core of 289.17 x 116.10 um that is 7
-columns 41.31 um apart and 3 rows 38.70 um apart, 21 sites in all, and no
-cell is more than about 28 um (half the diagonal of one cell of the bump
-grid) from a bump of each net. The final positions follow from the outline
-fixed at RTL freeze.
+strap. For the frozen core of 291.384 x 116.640 um that is 7 columns
+41.63 um apart and 3 rows 38.88 um apart, 21 sites in all, and no cell is
+more than about 29 um (half the diagonal of one cell of the bump grid) from
+a bump of each net. The sign-off configuration lists the 21 VDD and 21 VSS
+feed points, each at its site's row and on the nearest strap of its net, as
+``make power-sources`` writes them from the final layout.
 
 Static IR drop is held to 3% per rail, with 3 mW charged to each SRAM
 macro and the cell power taken from the workload run's activity. The 3%
@@ -897,6 +901,17 @@ the RTL as built.
        pipeline register.
      - None in the tracker. One for each wide pipeline register, FIFO
        entry and response-table entry.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5ee7844, the last commit that changed ``rtl/``.
+The first full layout of this RTL was routed with no router marker and met
+setup and hold in both modes at the slow and fast corners in the sign-off
+timing, so no report called for a further RTL change. From the freeze on, an
+RTL change needs a reason from a sign-off report, a review finding or a
+failing test, named in its commit message, and it reopens the outline
+above.
 
 Verification
 ------------
