@@ -162,3 +162,14 @@ ci:
 .PHONY: power-sources
 power-sources: $(RESULTS)/6_final.def
 	CHECK_DEF=$(RESULTS)/6_final.def $(call layout_check,scripts/bump_sources.tcl,$(LOGS)/bump_sources.log)
+
+# Everything from a clean checkout to GDS, then the sign-off command and the own checks.
+# The sign-off verdict is the command's; OPEN (misses on the pending list) still exits 0.
+.PHONY: signoff model
+signoff: gds views
+	$(MAKE) own-checks
+	signoff run signoff/maltese_c2c.toml
+
+# The two Murphi protocol models, outside CI
+model:
+	$(MAKE) -C model
