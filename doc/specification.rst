@@ -665,9 +665,53 @@ M1 to M7 carry signals, and M8 and M9 carry power. The standard-cell rails
 run east to west on M1 and M2. M8 also runs east to west, so it could reach
 only the rails directly beneath it. The rails are therefore fed by via
 stacks from the vertical M9 straps, with M8 landing pads, at every crossing
-of an M9 strap with a rail of the same net. Horizontal M8 straps tie the M9
-straps together. Over a macro the M9 straps reach the macro's horizontal M4
-supply stripes by via stacks in the same way.
+of an M9 strap with a rail of the same net. A stack is left out where its
+M4 pad would lie on a track into a macro pin. Horizontal M8 straps tie the
+M9 straps together. Over a macro, vertical M5 straps cross the macro's
+horizontal M4 supply stripes and are joined by via stacks to the M8 straps
+of the same net above them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of one net (um)
+   * - M9
+     - vertical straps, VSS and VDD 3.6 um apart
+     - 2.4
+     - 7.2
+   * - M8
+     - horizontal straps, one midway between every two rails
+     - 0.08
+     - 0.54
+   * - M8 over a RAM
+     - horizontal straps in place of the core's
+     - 0.08
+     - 10.8
+   * - M5 over a macro
+     - vertical straps
+     - 0.216
+     - 4.32
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+
+Only 7 of the 40 M9 straps of each net carry a bump, so most of the
+current reaches its strap sideways over M8. The kit's M8 has about 0.4 ohm
+per square, so a strap of 0.08 um has 5 ohm per um, and the straps are
+placed in every gap between two rails: the 216 straps of each net over the
+core's height give about 0.17 ohm across one M9 pitch. The narrow strap
+leaves room for the rail stacks on either side, whose M8 pads and V8 cuts
+keep the layer's spacing. At the M9 pitch at least one strap of each net
+crosses every pin channel, and the strap width sets how well a bump's
+current spreads along its strap. Over a RAM the core's M8 straps are
+replaced by sparser ones of the RAM's own, because a via stack at each
+core strap would close most of the M6 tracks that cross the RAM's pin
+band.
 
 The grid is fed at bump positions on M9, which the IR check uses as its
 sources, and not along every strap. The bumps stand on a regular grid of

@@ -25,12 +25,25 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $grid_cut_pitch -max_columns $rail_stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid_cut_pitch
 
-# Macro grid: M5 straps over each macro, down to its M4 pins and up to the M8 straps
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo $macro_halo
-add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap width] \
+# Register file grid: M5 straps over each register file, down to its M4 pins and up to every M8 strap
+define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid regfiles -layer M5 -width [dict get $macro_strap width] \
   -pitch [dict get $macro_strap pitch] -offset [dict get $macro_strap offset]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $grid_cut_pitch
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch $grid_cut_pitch
+
+# RAM grid: the same M5 straps, with M8 straps of their own in place of the core's. Over a RAM
+# only M6 runs east to west across its pin band, and a via stack at each core M8 strap would
+# close most of those tracks.
+define_pdn_grid -name rams -macro -cells fakeram7_64x256 -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid rams -layer M5 -width [dict get $macro_strap width] \
+  -pitch [dict get $macro_strap pitch] -offset [dict get $macro_strap offset]
+add_pdn_stripe -grid rams -layer M8 -width [dict get $ram_m8_strap width] \
+  -pitch [dict get $ram_m8_strap pitch] -offset [dict get $ram_m8_strap offset] \
+  -spacing [dict get $ram_m8_strap spacing]
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M8} -cut_pitch $grid_cut_pitch
+add_pdn_connect -grid rams -layers {M8 M9} -cut_pitch $grid_cut_pitch
 
 pdngen
 

@@ -86,8 +86,18 @@ after synthesis).
      - not run
      - 0
      - 10,523 (cells only)
+   * - `ir_drop`_
+     - power grid with M8 straps between all rails, wider M9 straps
+     - 6_final
+     - +45.7
+     - 0
+     - +8.9
+     - 3
+     - 0
+     - 18,576
 
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
 .. _route_markers: route_markers.rst
 .. _signoff_layout: signoff_layout.rst
+.. _ir_drop: ir_drop.rst

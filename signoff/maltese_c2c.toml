@@ -39,22 +39,22 @@ load_ff = 4
 # 40 um over the core, each net's bump on its nearest M9 strap (make power-sources prints them)
 [power]
 sources.VDD = [
-  ["M9", 19.980, 20.520], ["M9", 19.980, 59.400], ["M9", 19.980, 98.280],
-  ["M9", 63.180, 20.520], ["M9", 63.180, 59.400], ["M9", 63.180, 98.280],
-  ["M9", 106.380, 20.520], ["M9", 106.380, 59.400], ["M9", 106.380, 98.280],
-  ["M9", 149.580, 20.520], ["M9", 149.580, 59.400], ["M9", 149.580, 98.280],
-  ["M9", 192.780, 20.520], ["M9", 192.780, 59.400], ["M9", 192.780, 98.280],
-  ["M9", 225.180, 20.520], ["M9", 225.180, 59.400], ["M9", 225.180, 98.280],
-  ["M9", 268.380, 20.520], ["M9", 268.380, 59.400], ["M9", 268.380, 98.280],
-]
-sources.VSS = [
-  ["M9", 25.380, 20.520], ["M9", 25.380, 59.400], ["M9", 25.380, 98.280],
-  ["M9", 68.580, 20.520], ["M9", 68.580, 59.400], ["M9", 68.580, 98.280],
-  ["M9", 100.980, 20.520], ["M9", 100.980, 59.400], ["M9", 100.980, 98.280],
+  ["M9", 21.780, 20.520], ["M9", 21.780, 59.400], ["M9", 21.780, 98.280],
+  ["M9", 64.980, 20.520], ["M9", 64.980, 59.400], ["M9", 64.980, 98.280],
+  ["M9", 108.180, 20.520], ["M9", 108.180, 59.400], ["M9", 108.180, 98.280],
   ["M9", 144.180, 20.520], ["M9", 144.180, 59.400], ["M9", 144.180, 98.280],
   ["M9", 187.380, 20.520], ["M9", 187.380, 59.400], ["M9", 187.380, 98.280],
   ["M9", 230.580, 20.520], ["M9", 230.580, 59.400], ["M9", 230.580, 98.280],
   ["M9", 273.780, 20.520], ["M9", 273.780, 59.400], ["M9", 273.780, 98.280],
+]
+sources.VSS = [
+  ["M9", 25.380, 20.520], ["M9", 25.380, 59.400], ["M9", 25.380, 98.280],
+  ["M9", 61.380, 20.520], ["M9", 61.380, 59.400], ["M9", 61.380, 98.280],
+  ["M9", 104.580, 20.520], ["M9", 104.580, 59.400], ["M9", 104.580, 98.280],
+  ["M9", 147.780, 20.520], ["M9", 147.780, 59.400], ["M9", 147.780, 98.280],
+  ["M9", 190.980, 20.520], ["M9", 190.980, 59.400], ["M9", 190.980, 98.280],
+  ["M9", 226.980, 20.520], ["M9", 226.980, 59.400], ["M9", 226.980, 98.280],
+  ["M9", 270.180, 20.520], ["M9", 270.180, 59.400], ["M9", 270.180, 98.280],
 ]
 
 # Constant fields of the outgoing formats, as the interface chapter fixes them:
