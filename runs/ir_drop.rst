@@ -15,11 +15,11 @@ worst standard cell at 0.567 V in the pin channel at (52.8, 16.5). The median no
 Cause
 -----
 
-The grid had the structure that the specification describes, but the M8 straps that tie the M9
-straps together were far too weak. Only 7 of the 27 M9 straps of each net carried a bump, so the
-other 20 drew their current sideways over M8. There were five M8 straps of each net, 0.08 um wide
-and 21.6 um apart. At the kit's 0.4 ohm per square such a strap has 5 ohm per um, which is about
-54 ohm from one M9 strap to the next, or 11 ohm for the five in parallel.
+Away from the macros the grid had the structure that the specification describes, but the M8 straps
+that tie the M9 straps together were far too weak. Only 7 of the 27 M9 straps of each net carried a
+bump, so the other 20 drew their current sideways over M8. There were five M8 straps of each net,
+0.08 um wide and 21.6 um apart. At the kit's 0.4 ohm per square such a strap has 5 ohm per um,
+which is about 54 ohm from one M9 strap to the next, or 11 ohm for the five in parallel.
 
 The register files were fed over one of those straps each. Their M5 straps land on the macro's M4
 supply stripes but reach the grid only where they cross an M8 strap of the same net, and over a
@@ -163,4 +163,19 @@ The worst points are now macros, and the margin to the 3% limit is about 0.5% on
 The macro power is the configuration's 3 mW on top of Liberty's, as the specification sets it,
 so the figures hold only as far as that estimate does.
 
-SIGNOFF_LAYOUT
+The sign-off layout checks passed on the same DEF and GDS:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 149 s
+   PASS  macros       11 of 11 items passed, 199 s
+   PASS  routing      6 of 6 items passed, 943 s
+   PASS  drc          3 of 3 items passed, 1105 s
+           note: the deck ran on 72 of the die's 360 windows; --seed draws others
+           note: 68203 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The rule deck ran on a sample of 72 windows, so the other 288 were not checked in this run. The
+markers in the rules that are not judged rose from 58,367 in the earlier run to 68,203. They
+were not examined rule by rule. The flow's timing after routing was +45.7 ps of setup
+slack and +8.9 ps of hold slack. The sign-off timing, antenna and LVS checks were not run on this
+layout.
