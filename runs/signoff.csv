@@ -1,16 +1,16 @@
 name,figure,value
 maltese_c2c,bench_cycles,3288
 maltese_c2c,bench_link_gbps,67.84
-maltese_c2c,cell_area_um2,10523.3
+maltese_c2c,cell_area_um2,10541.3
 maltese_c2c,core_area_um2,33987
 maltese_c2c,die_area_um2,34873
 maltese_c2c,excepted_endpoints,852
 maltese_c2c,exceptions,15
-maltese_c2c,hold_slack_ns,0.008073
+maltese_c2c,hold_slack_ns,0.005757
 maltese_c2c,max_delays_ns,10.98
 maltese_c2c,period_ns,0.98
-maltese_c2c,power_mw,106.601
-maltese_c2c,setup_slack_ns,0.072048
+maltese_c2c,power_mw,106.486
+maltese_c2c,setup_slack_ns,0.056321
 maltese_c2c,synth_cells,50439
 maltese_c2c,timed_endpoints,68301
-maltese_c2c,wire_length_um,705759
+maltese_c2c,wire_length_um,707651
