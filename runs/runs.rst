@@ -95,9 +95,19 @@ after synthesis).
      - 3
      - 0
      - 18,576
+   * - `signoff_base_pass`_
+     - whole sign-off run, SIGNOFF PASS
+     - 6_final
+     - +56.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 3
+     - 0
+     - 10,541 (cells only)
 
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
 .. _route_markers: route_markers.rst
 .. _signoff_layout: signoff_layout.rst
 .. _ir_drop: ir_drop.rst
+.. _signoff_base_pass: signoff_base_pass.rst
