@@ -1,4 +1,4 @@
-include = "signoff/maltese_c2c.limits.toml"
+include = ["signoff/maltese_c2c.limits.toml", "signoff/maltese_c2c.common.toml"]
 design = "design.json"
 patience = 3
 
@@ -14,187 +14,3 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.v"]
-
-# The layout reads a run-time copy of the platform's abstract whose supply stripes start clear of
-# the pins (scripts/macro_lef.tcl); make writes it before synthesis.
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-lef = "build/flow/platform/fakeregfile_128x64.lef"
-
-# Drivers and loads of the specification's port budgets; the budgets
-# themselves come from the locked entries, which bind first.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# Bump sites of the power grid, from the specification's Power grid section: a grid of about
-# 40 um over the core, each net's bump on its nearest M9 strap (make power-sources prints them)
-[power]
-sources.VDD = [
-  ["M9", 21.780, 20.520], ["M9", 21.780, 59.400], ["M9", 21.780, 98.280],
-  ["M9", 64.980, 20.520], ["M9", 64.980, 59.400], ["M9", 64.980, 98.280],
-  ["M9", 108.180, 20.520], ["M9", 108.180, 59.400], ["M9", 108.180, 98.280],
-  ["M9", 144.180, 20.520], ["M9", 144.180, 59.400], ["M9", 144.180, 98.280],
-  ["M9", 187.380, 20.520], ["M9", 187.380, 59.400], ["M9", 187.380, 98.280],
-  ["M9", 230.580, 20.520], ["M9", 230.580, 59.400], ["M9", 230.580, 98.280],
-  ["M9", 273.780, 20.520], ["M9", 273.780, 59.400], ["M9", 273.780, 98.280],
-]
-sources.VSS = [
-  ["M9", 25.380, 20.520], ["M9", 25.380, 59.400], ["M9", 25.380, 98.280],
-  ["M9", 61.380, 20.520], ["M9", 61.380, 59.400], ["M9", 61.380, 98.280],
-  ["M9", 104.580, 20.520], ["M9", 104.580, 59.400], ["M9", 104.580, 98.280],
-  ["M9", 147.780, 20.520], ["M9", 147.780, 59.400], ["M9", 147.780, 98.280],
-  ["M9", 190.980, 20.520], ["M9", 190.980, 59.400], ["M9", 190.980, 98.280],
-  ["M9", 226.980, 20.520], ["M9", 226.980, 59.400], ["M9", 226.980, 98.280],
-  ["M9", 270.180, 20.520], ["M9", 270.180, 59.400], ["M9", 270.180, 98.280],
-]
-
-# Constant fields of the outgoing formats, as the interface chapter fixes them:
-# the request and data slots' zero fields, DataID[0] and the top opcode bits of
-# write data, and on the mesh the CompData opcode, BE all ones, the upper DBID
-# bits (the link tag is 8 bits), CCID, PCrdType and the zero fields.
-[[allow]]
-what = "constant_output"
-names = [
-  "d2d_tx_data[114]", "d2d_tx_data[115]", "d2d_tx_data[116]", "d2d_tx_data[117]", "d2d_tx_data[118]", "d2d_tx_data[119]",
-  "d2d_tx_data[120]", "d2d_tx_data[121]", "d2d_tx_data[122]", "d2d_tx_data[123]", "d2d_tx_data[124]", "d2d_tx_data[125]",
-  "d2d_tx_data[126]", "d2d_tx_data[424]", "d2d_tx_data[428]", "d2d_tx_data[429]", "d2d_tx_data[430]", "d2d_tx_data[431]",
-  "d2d_tx_data[432]", "d2d_tx_data[433]", "d2d_tx_data[434]", "d2d_tx_data[435]", "d2d_tx_data[436]", "d2d_tx_data[437]",
-  "d2d_tx_data[438]", "d2d_tx_data[439]", "d2d_tx_data[440]", "d2d_tx_data[441]", "d2d_tx_data[442]", "d2d_tx_data[443]",
-  "d2d_tx_data[444]", "d2d_tx_data[445]", "d2d_tx_data[446]", "d2d_tx_data[447]", "d2d_tx_data[448]", "d2d_tx_data[449]",
-  "d2d_tx_data[450]", "d2d_tx_data[451]", "d2d_tx_data[452]", "d2d_tx_data[453]", "d2d_tx_data[454]", "d2d_tx_data[455]",
-  "d2d_tx_data[456]", "d2d_tx_data[457]", "d2d_tx_data[458]", "d2d_tx_data[459]", "d2d_tx_data[460]", "d2d_tx_data[461]",
-  "d2d_tx_data[462]", "d2d_tx_data[463]", "d2d_tx_data[464]", "d2d_tx_data[465]", "d2d_tx_data[466]", "d2d_tx_data[467]",
-  "d2d_tx_data[468]", "d2d_tx_data[469]", "d2d_tx_data[470]", "d2d_tx_data[471]", "d2d_tx_data[472]", "d2d_tx_data[473]",
-  "d2d_tx_data[474]", "d2d_tx_data[475]", "d2d_tx_data[476]", "d2d_tx_data[477]", "d2d_tx_data[478]", "d2d_tx_data[479]",
-  "d2d_tx_data[480]", "d2d_tx_data[481]", "d2d_tx_data[482]", "d2d_tx_data[483]", "d2d_tx_data[484]", "d2d_tx_data[485]",
-  "d2d_tx_data[486]", "d2d_tx_data[487]", "d2d_tx_data[488]", "d2d_tx_data[489]", "d2d_tx_data[490]", "d2d_tx_data[491]",
-  "d2d_tx_data[492]", "d2d_tx_data[493]", "d2d_tx_data[494]", "d2d_tx_data[495]", "d2d_tx_data[496]", "d2d_tx_data[497]",
-  "d2d_tx_data[498]", "d2d_tx_data[499]", "d2d_tx_data[500]", "d2d_tx_data[501]", "d2d_tx_data[502]", "d2d_tx_data[503]",
-  "d2d_tx_data[504]", "d2d_tx_data[505]", "d2d_tx_data[506]", "d2d_tx_data[507]", "d2d_tx_data[508]", "d2d_tx_data[509]",
-  "d2d_tx_data[510]", "mesh_txdat_flit[49]", "mesh_txdat_flit[50]", "mesh_txdat_flit[51]", "mesh_txdat_flit[52]", "mesh_txdat_flit[66]",
-  "mesh_txdat_flit[67]", "mesh_txdat_flit[68]", "mesh_txdat_flit[69]", "mesh_txdat_flit[70]", "mesh_txdat_flit[71]", "mesh_txdat_flit[75]",
-  "mesh_txdat_flit[76]", "mesh_txdat_flit[77]", "mesh_txdat_flit[78]", "mesh_txdat_flit[79]", "mesh_txdat_flit[80]", "mesh_txdat_flit[81]",
-  "mesh_txdat_flit[82]", "mesh_txdat_flit[83]", "mesh_txdat_flit[84]", "mesh_txdat_flit[85]", "mesh_txdat_flit[86]", "mesh_txdat_flit[87]",
-  "mesh_txdat_flit[88]", "mesh_txdat_flit[89]", "mesh_txdat_flit[90]", "mesh_txdat_flit[91]", "mesh_txdat_flit[92]", "mesh_txdat_flit[93]",
-  "mesh_txdat_flit[94]", "mesh_txdat_flit[95]", "mesh_txdat_flit[96]", "mesh_txdat_flit[97]", "mesh_txdat_flit[98]", "mesh_txdat_flit[99]",
-  "mesh_txdat_flit[100]", "mesh_txdat_flit[101]", "mesh_txdat_flit[102]", "mesh_txdat_flit[103]", "mesh_txdat_flit[104]", "mesh_txdat_flit[105]",
-  "mesh_txdat_flit[106]", "mesh_txdat_flit[107]", "mesh_txdat_flit[108]", "mesh_txdat_flit[109]", "mesh_txdat_flit[110]", "mesh_txdat_flit[111]",
-  "mesh_txrsp_flit[59]", "mesh_txrsp_flit[60]", "mesh_txrsp_flit[61]", "mesh_txrsp_flit[62]", "mesh_txrsp_flit[63]", "mesh_txrsp_flit[64]",
-  "mesh_txrsp_flit[65]", "mesh_txrsp_flit[66]", "mesh_txrsp_flit[68]", "mesh_txrsp_flit[69]", "mesh_txrsp_flit[70]", "mesh_txrsp_flit[71]",
-]
-reason = "fields that the interface chapter fixes to a constant"
-
-# Inputs that the interface chapter says the bridge ignores: AHB-Lite
-# attributes and the low address bits (word accesses only), the write data
-# above the widest register, the zero and opcode fields of the received slots,
-# the mesh write beat's routing and response fields (beats are routed by
-# TxnID), and AllowRetry and PCrdType of a mesh request, which the bridge sets.
-[[allow]]
-what = "unread_input"
-names = [
-  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_htrans[0]",
-  "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
-  "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
-  "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
-  "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "d2d_rx_data[26]", "d2d_rx_data[27]", "d2d_rx_data[28]",
-  "d2d_rx_data[29]", "d2d_rx_data[30]", "d2d_rx_data[31]", "d2d_rx_data[32]", "d2d_rx_data[33]", "d2d_rx_data[34]",
-  "d2d_rx_data[35]", "d2d_rx_data[36]", "d2d_rx_data[37]", "d2d_rx_data[38]", "d2d_rx_data[39]", "d2d_rx_data[40]",
-  "d2d_rx_data[41]", "d2d_rx_data[42]", "d2d_rx_data[43]", "d2d_rx_data[44]", "d2d_rx_data[45]", "d2d_rx_data[46]",
-  "d2d_rx_data[47]", "d2d_rx_data[48]", "d2d_rx_data[49]", "d2d_rx_data[50]", "d2d_rx_data[51]", "d2d_rx_data[52]",
-  "d2d_rx_data[53]", "d2d_rx_data[54]", "d2d_rx_data[55]", "d2d_rx_data[56]", "d2d_rx_data[57]", "d2d_rx_data[58]",
-  "d2d_rx_data[59]", "d2d_rx_data[60]", "d2d_rx_data[61]", "d2d_rx_data[62]", "d2d_rx_data[63]", "d2d_rx_data[64]",
-  "d2d_rx_data[65]", "d2d_rx_data[66]", "d2d_rx_data[67]", "d2d_rx_data[68]", "d2d_rx_data[69]", "d2d_rx_data[70]",
-  "d2d_rx_data[71]", "d2d_rx_data[72]", "d2d_rx_data[73]", "d2d_rx_data[74]", "d2d_rx_data[75]", "d2d_rx_data[76]",
-  "d2d_rx_data[77]", "d2d_rx_data[78]", "d2d_rx_data[79]", "d2d_rx_data[80]", "d2d_rx_data[81]", "d2d_rx_data[82]",
-  "d2d_rx_data[83]", "d2d_rx_data[84]", "d2d_rx_data[85]", "d2d_rx_data[86]", "d2d_rx_data[87]", "d2d_rx_data[88]",
-  "d2d_rx_data[89]", "d2d_rx_data[90]", "d2d_rx_data[91]", "d2d_rx_data[92]", "d2d_rx_data[93]", "d2d_rx_data[94]",
-  "d2d_rx_data[95]", "d2d_rx_data[96]", "d2d_rx_data[97]", "d2d_rx_data[98]", "d2d_rx_data[99]", "d2d_rx_data[100]",
-  "d2d_rx_data[101]", "d2d_rx_data[102]", "d2d_rx_data[103]", "d2d_rx_data[104]", "d2d_rx_data[105]", "d2d_rx_data[106]",
-  "d2d_rx_data[107]", "d2d_rx_data[108]", "d2d_rx_data[109]", "d2d_rx_data[110]", "d2d_rx_data[111]", "d2d_rx_data[112]",
-  "d2d_rx_data[113]", "d2d_rx_data[114]", "d2d_rx_data[115]", "d2d_rx_data[116]", "d2d_rx_data[117]", "d2d_rx_data[118]",
-  "d2d_rx_data[119]", "d2d_rx_data[120]", "d2d_rx_data[121]", "d2d_rx_data[122]", "d2d_rx_data[123]", "d2d_rx_data[124]",
-  "d2d_rx_data[125]", "d2d_rx_data[126]", "d2d_rx_data[392]", "d2d_rx_data[393]", "d2d_rx_data[394]", "d2d_rx_data[395]",
-  "d2d_rx_data[403]", "d2d_rx_data[404]", "d2d_rx_data[405]", "d2d_rx_data[406]", "d2d_rx_data[407]", "d2d_rx_data[408]",
-  "d2d_rx_data[409]", "d2d_rx_data[410]", "d2d_rx_data[411]", "d2d_rx_data[412]", "d2d_rx_data[413]", "d2d_rx_data[414]",
-  "d2d_rx_data[415]", "d2d_rx_data[416]", "d2d_rx_data[417]", "d2d_rx_data[418]", "d2d_rx_data[419]", "d2d_rx_data[420]",
-  "d2d_rx_data[421]", "d2d_rx_data[422]", "d2d_rx_data[423]", "d2d_rx_data[424]", "d2d_rx_data[425]", "d2d_rx_data[426]",
-  "d2d_rx_data[427]", "d2d_rx_data[428]", "d2d_rx_data[429]", "d2d_rx_data[430]", "d2d_rx_data[431]", "d2d_rx_data[432]",
-  "d2d_rx_data[433]", "d2d_rx_data[434]", "d2d_rx_data[435]", "d2d_rx_data[436]", "d2d_rx_data[437]", "d2d_rx_data[438]",
-  "d2d_rx_data[439]", "d2d_rx_data[440]", "d2d_rx_data[441]", "d2d_rx_data[442]", "d2d_rx_data[443]", "d2d_rx_data[444]",
-  "d2d_rx_data[445]", "d2d_rx_data[446]", "d2d_rx_data[447]", "d2d_rx_data[448]", "d2d_rx_data[449]", "d2d_rx_data[450]",
-  "d2d_rx_data[451]", "d2d_rx_data[452]", "d2d_rx_data[453]", "d2d_rx_data[454]", "d2d_rx_data[455]", "d2d_rx_data[456]",
-  "d2d_rx_data[457]", "d2d_rx_data[458]", "d2d_rx_data[459]", "d2d_rx_data[460]", "d2d_rx_data[461]", "d2d_rx_data[462]",
-  "d2d_rx_data[463]", "d2d_rx_data[464]", "d2d_rx_data[465]", "d2d_rx_data[466]", "d2d_rx_data[467]", "d2d_rx_data[468]",
-  "d2d_rx_data[469]", "d2d_rx_data[470]", "d2d_rx_data[471]", "d2d_rx_data[472]", "d2d_rx_data[473]", "d2d_rx_data[474]",
-  "d2d_rx_data[475]", "d2d_rx_data[476]", "d2d_rx_data[477]", "d2d_rx_data[478]", "d2d_rx_data[479]", "d2d_rx_data[480]",
-  "d2d_rx_data[481]", "d2d_rx_data[482]", "d2d_rx_data[483]", "d2d_rx_data[484]", "d2d_rx_data[485]", "d2d_rx_data[486]",
-  "d2d_rx_data[487]", "d2d_rx_data[488]", "d2d_rx_data[489]", "d2d_rx_data[490]", "d2d_rx_data[491]", "d2d_rx_data[492]",
-  "d2d_rx_data[493]", "d2d_rx_data[494]", "d2d_rx_data[495]", "d2d_rx_data[496]", "d2d_rx_data[497]", "d2d_rx_data[498]",
-  "d2d_rx_data[499]", "d2d_rx_data[500]", "d2d_rx_data[501]", "d2d_rx_data[502]", "d2d_rx_data[503]", "d2d_rx_data[504]",
-  "d2d_rx_data[505]", "d2d_rx_data[506]", "d2d_rx_data[507]", "d2d_rx_data[508]", "d2d_rx_data[509]", "d2d_rx_data[510]",
-  "mesh_rxdat_flit[0]", "mesh_rxdat_flit[1]", "mesh_rxdat_flit[2]", "mesh_rxdat_flit[3]", "mesh_rxdat_flit[4]", "mesh_rxdat_flit[5]",
-  "mesh_rxdat_flit[6]", "mesh_rxdat_flit[7]", "mesh_rxdat_flit[8]", "mesh_rxdat_flit[9]", "mesh_rxdat_flit[10]", "mesh_rxdat_flit[11]",
-  "mesh_rxdat_flit[12]", "mesh_rxdat_flit[13]", "mesh_rxdat_flit[14]", "mesh_rxdat_flit[15]", "mesh_rxdat_flit[16]", "mesh_rxdat_flit[17]",
-  "mesh_rxdat_flit[18]", "mesh_rxdat_flit[19]", "mesh_rxdat_flit[20]", "mesh_rxdat_flit[21]", "mesh_rxdat_flit[22]", "mesh_rxdat_flit[23]",
-  "mesh_rxdat_flit[24]", "mesh_rxdat_flit[25]", "mesh_rxdat_flit[38]", "mesh_rxdat_flit[39]", "mesh_rxdat_flit[40]", "mesh_rxdat_flit[41]",
-  "mesh_rxdat_flit[42]", "mesh_rxdat_flit[43]", "mesh_rxdat_flit[44]", "mesh_rxdat_flit[45]", "mesh_rxdat_flit[46]", "mesh_rxdat_flit[47]",
-  "mesh_rxdat_flit[48]", "mesh_rxdat_flit[53]", "mesh_rxdat_flit[54]", "mesh_rxdat_flit[55]", "mesh_rxdat_flit[56]", "mesh_rxdat_flit[57]",
-  "mesh_rxdat_flit[58]", "mesh_rxdat_flit[59]", "mesh_rxdat_flit[60]", "mesh_rxdat_flit[61]", "mesh_rxdat_flit[62]", "mesh_rxdat_flit[63]",
-  "mesh_rxdat_flit[64]", "mesh_rxdat_flit[65]", "mesh_rxdat_flit[66]", "mesh_rxdat_flit[67]", "mesh_rxdat_flit[68]", "mesh_rxdat_flit[69]",
-  "mesh_rxdat_flit[70]", "mesh_rxdat_flit[71]", "mesh_rxdat_flit[74]", "mesh_rxdat_flit[75]", "mesh_rxdat_flit[76]", "mesh_rxdat_flit[77]",
-  "mesh_rxdat_flit[78]", "mesh_rxdat_flit[79]", "mesh_rxreq_flit[97]", "mesh_rxreq_flit[100]", "mesh_rxreq_flit[101]", "mesh_rxreq_flit[102]",
-  "mesh_rxreq_flit[103]",
-]
-reason = "fields and attributes that the interface chapter says are ignored"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_core_reset_sync.u_stage1", "u_core_reset_sync.u_stage2", "u_register_block.u_pin_sync.stage1"]
-modes = ["func"]
-reason = "core reset pin into its own synchronizer, and into the fabric so that an access during a core reset ends with ERROR even with clk_core stopped"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_fabric_n"]
-to = ["u_fabric_reset_sync.u_stage1", "u_fabric_reset_sync.u_stage2"]
-modes = ["func"]
-reason = "fabric reset pin into its own synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_block.access_request", "u_register_block.core_ack", "u_register_block.reset_notice", "u_register_block.reset_seen"]
-reason = "four-phase request and acknowledge of each register access, and the core's reset notice and its echo"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_block.access_address", "u_register_block.access_write", "u_register_block.access_wdata", "u_register_block.core_rdata"]
-reason = "held stable by the four-phase handshake from before the request (or acknowledge) is raised until it is seen back, and captured only under the synchronized request or acknowledge"
-
-# Scan chains are stitched after global placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the 16 scan chains are stitched by location after global placement; scan_out is tied low in the RTL until then"
-
-# The specification's planned size is 48,000 cells, so hold synthesis to 1.5
-# times that, as the size check does for its own setting.
-[[goal]]
-figure = "logic_cells"
-max = 72000
-
-# 95% of the link's peak of 67.84 GB/s, unrounded
-[[goal]]
-figure = "bench_link_gbps"
-min = 64.45

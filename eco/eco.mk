@@ -1,0 +1,72 @@
+# 1.06 GHz revision
+
+ECO := build/eco
+ECO_RESULTS := $(ECO)/results
+ECO_REPORTS := $(ECO)/reports
+ECO_LOGS := $(ECO)/logs
+ECO_CONSTRAINTS := $(ECO)/constraints
+ECO_SIGNOFF := eco/../signoff/maltese_c2c_eco.toml
+
+# Rounds, each a script eco/round_N.tcl on the previous round's database
+ECO_ROUNDS := $(sort $(patsubst eco/round_%.tcl,%,$(wildcard eco/round_[1-9].tcl)))
+ECO_LAST := $(if $(ECO_ROUNDS),$(ECO_RESULTS)/round_$(lastword $(ECO_ROUNDS)).odb,$(RESULTS)/6_final.odb)
+
+.PHONY: eco-constraints eco-round0 eco-rounds eco-final eco-gds eco-check-caps eco-check-caps-fails
+
+# Copies of the base's constraints with the core period patched
+eco-constraints: $(ECO_CONSTRAINTS)/func.sdc
+
+$(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc &: constraints/func.sdc constraints/shift.sdc eco/constraints.patch
+	rm -rf $(ECO)/patch && mkdir -p $(ECO)/patch/constraints $(ECO_CONSTRAINTS)
+	cp constraints/func.sdc constraints/shift.sdc $(ECO)/patch/constraints/
+	patch --batch --forward --quiet -p1 -d $(ECO)/patch < eco/constraints.patch
+	cp $(ECO)/patch/constraints/func.sdc $(ECO)/patch/constraints/shift.sdc $(ECO_CONSTRAINTS)/
+
+# Round 0: the unchanged base at 943 ps, by the sign-off timing group of the revision's configuration
+eco-round0: $(RESULTS)/6_final.def $(ECO_CONSTRAINTS)/func.sdc
+	signoff run signoff/maltese_c2c_eco.toml -D eco_def=$(RESULTS)/6_final.def -D eco_gds=$(RESULTS)/6_final.gds \
+	  --only slack -v --out $(ECO)/signoff_round0 | tee $(ECO_LOGS)/round0.log
+
+# Round N on round N-1's database; a round redoes when the content of what it reads changes
+ECO_SCRIPTS := eco/load.tcl flow/checks.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl
+define eco_round
+$$(eval $$(call content_stamp,eco_round_$(1),$(2) eco/round_$(1).tcl $(ECO_SCRIPTS) $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc,$(LAYOUT_VERSION)))
+$(ECO_RESULTS)/round_$(1).odb: $(STAMPS)/eco_round_$(1).sha256
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_START=$(2) ECO_ROUND=$(1) ECO_DIR=$(abspath $(ECO)) $$(call layout,eco/round_$(1).tcl,$(ECO_LOGS)/round_$(1).log)
+	@cat $(ECO_REPORTS)/round_$(1)_summary.txt
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(if $(filter 1,$(round)),$(RESULTS)/6_final.odb,$(ECO_RESULTS)/round_$(shell echo $$(($(round) - 1))).odb))))
+
+eco-rounds: $(ECO_LAST)
+
+# Fill, final checks, DEF, netlist and constraints of the revision
+$(eval $(call content_stamp,eco_final,$(ECO_LAST) eco/finish.tcl $(ECO_SCRIPTS) $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc,$(LAYOUT_VERSION)))
+eco-final: $(ECO_RESULTS)/eco_final.odb
+
+$(ECO_RESULTS)/eco_final.odb: $(STAMPS)/eco_final.sha256
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_START=$(ECO_LAST) ECO_DIR=$(abspath $(ECO)) $(call layout,eco/finish.tcl,$(ECO_LOGS)/eco_final.log)
+	@cat $(ECO_REPORTS)/eco_final_summary.txt
+
+$(ECO_RESULTS)/eco_final.def $(ECO_RESULTS)/eco_final.v: $(ECO_RESULTS)/eco_final.odb
+
+eco-gds: $(ECO_RESULTS)/eco_final.gds
+
+$(ECO_RESULTS)/eco_final.gds: $(ECO_RESULTS)/eco_final.odb tools/write_gds.tcl flow/settings/finish.tcl
+	GDS_DATABASE=$(ECO_RESULTS)/eco_final.odb GDS_FILE=$(ECO_RESULTS)/eco_final.gds $(call stream_out,$(ECO_LOGS)/eco_final_gds.log)
+
+# Changed instances, SLVT share, macros and grid of the revision against the base
+eco-check-caps: $(ECO_RESULTS)/eco_final.def $(RESULTS)/6_final.def
+	python3 scripts/check_eco_caps.py $(RESULTS)/6_final.def $(ECO_RESULTS)/eco_final.def | tee $(ECO_LOGS)/caps.log
+
+eco-check-caps-fails:
+	@mkdir -p $(ECO_LOGS)
+	@if python3 scripts/check_eco_caps.py tests/cases/eco_caps_base.def tests/cases/eco_caps_bad.def \
+	    > $(ECO_LOGS)/caps_fails.log; then \
+	  cat $(ECO_LOGS)/caps_fails.log; echo "ECO caps passed a layout with faults"; exit 1; fi
+	@cat $(ECO_LOGS)/caps_fails.log
+	@for check in "changed instances" "removed instances" "SLVT share" "macro placement" "power grid"; do \
+	  grep -q "^ECO caps: $$check: FAIL" $(ECO_LOGS)/caps_fails.log || \
+	    { echo "ECO caps missed the fault in $$check"; exit 1; }; done
+	@echo "ECO caps failed on every fault, as it should"
