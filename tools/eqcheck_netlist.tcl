@@ -8,4 +8,12 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog $::env(EQCHECK_NETLIST)
+# Leave out the fill of a finished layout, which has no function
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master] && $master ni $fill_masters} {
+    lappend fill_masters $master
+  }
+}
+write_verilog -remove_cells $fill_masters $::env(EQCHECK_NETLIST)

@@ -15,21 +15,26 @@ layout = laypnr -exit -no_init -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/
 # $(call layout_check,SCRIPT,LOG): a check script, which reports as it runs
 layout_check = laypnr -exit -no_init -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null 2>&1; status=$$?; grep '^Check' $(2); exit $$status
 
-# Equivalence of the placed netlist with the RTL. eqcheck refuses inputs in its working folder and
+# Equivalence of a layout's netlist with the RTL. eqcheck refuses inputs in its working folder and
 # paths through links, so it runs in the real build folder with its inputs one folder below.
 EQCHECK_DIR = $(realpath $(FLOW))/eqcheck
 EQCHECK_BUDGET_S := 900
 
+# $(call equivalence_check,DATABASE,FOLDER,LOGS): prove the netlist of DATABASE equal to the RTL
+define equivalence_check
+	rm -rf $(2) && mkdir -p $(2)/in
+	gatesyn ref --top maltese_c2c $$(tclsh tools/eqcheck_job.tcl libraries) --remove-port scan_out \
+	  --findings $(2)/in/ref.found -o $(2)/in/ref.v $(sort $(wildcard $(FLOW)/rtl/*.v)) > $(3)/eqcheck_ref.log 2>&1
+	EQCHECK_DB=$(1) EQCHECK_NETLIST=$(2)/in/net.v \
+	  laypnr -exit -no_init -log $(3)/eqcheck_netlist.log tools/eqcheck_netlist.tcl > /dev/null 2>&1
+	tclsh tools/eqcheck_job.tcl job $(realpath $(FLOW))/synth_stages $(EQCHECK_BUDGET_S) > $(2)/job.yaml
+	cd $(2) && eqcheck --config job.yaml > $(abspath $(3))/eqcheck.log 2>&1; status=$$?; \
+	  tail -5 $(abspath $(3))/eqcheck.log; exit $$status
+endef
+
 .PHONY: equivalence
 equivalence: $(RESULTS)/3_place.odb
-	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
-	gatesyn ref --top maltese_c2c $$(tclsh tools/eqcheck_job.tcl libraries) --remove-port scan_out \
-	  --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(sort $(wildcard $(FLOW)/rtl/*.v)) > $(LOGS)/eqcheck_ref.log 2>&1
-	EQCHECK_DB=$(RESULTS)/3_place.odb EQCHECK_NETLIST=$(EQCHECK_DIR)/in/net.v \
-	  laypnr -exit -no_init -log $(LOGS)/eqcheck_netlist.log tools/eqcheck_netlist.tcl > /dev/null 2>&1
-	tclsh tools/eqcheck_job.tcl job $(realpath $(FLOW))/synth_stages $(EQCHECK_BUDGET_S) > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/eqcheck.log 2>&1; status=$$?; \
-	  tail -5 $(realpath $(LOGS))/eqcheck.log; exit $$status
+	$(call equivalence_check,$(RESULTS)/3_place.odb,$(EQCHECK_DIR),$(LOGS))
 
 # laypnr's own steps after the detailed route (finish_route, repair_routed_timing), which the
 # routing script sources where this names them
