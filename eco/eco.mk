@@ -11,7 +11,7 @@ ECO_SIGNOFF := eco/../signoff/maltese_c2c_eco.toml
 ECO_ROUNDS := $(sort $(patsubst eco/round_%.tcl,%,$(wildcard eco/round_[1-9].tcl)))
 ECO_LAST := $(if $(ECO_ROUNDS),$(ECO_RESULTS)/round_$(lastword $(ECO_ROUNDS)).odb,$(RESULTS)/6_final.odb)
 
-.PHONY: eco-constraints eco-round0 eco-rounds eco-final eco-gds eco-check-caps eco-check-caps-fails
+.PHONY: eco-constraints eco-round0 eco-rounds eco-final eco-gds eco-check-caps eco-check-caps-fails eco-equivalence
 
 # Copies of the base's constraints with the core period patched
 eco-constraints: $(ECO_CONSTRAINTS)/func.sdc
@@ -70,3 +70,9 @@ eco-check-caps-fails:
 	  grep -q "^ECO caps: $$check: FAIL" $(ECO_LOGS)/caps_fails.log || \
 	    { echo "ECO caps missed the fault in $$check"; exit 1; }; done
 	@echo "ECO caps failed on every fault, as it should"
+
+# The revision's netlist proved equal to the RTL, as the base's placed netlist is
+ECO_EQCHECK_DIR = $(realpath $(ECO))/eqcheck
+eco-equivalence: $(ECO_RESULTS)/eco_final.odb
+	@mkdir -p $(ECO_LOGS)
+	$(call equivalence_check,$(ECO_RESULTS)/eco_final.odb,$(ECO_EQCHECK_DIR),$(ECO_LOGS))
