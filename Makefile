@@ -19,7 +19,7 @@ SETTINGS := $(addprefix flow/settings/,platform.tcl floorplan.tcl pdn.tcl place.
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan pdn place cts grt route finish gds views ci-flow check-floorplan check-floorplan-fails early image image-routed FORCE
+.PHONY: synth floorplan pdn place cts grt route finish gds ci-flow check-floorplan check-floorplan-fails early image image-routed FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
@@ -105,19 +105,37 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb tools/write_gds.tcl flow/settings/finish.tcl
 	$(call stream_out,$(LOGS)/6_final_gds.log)
 
-# Hand-off views: abstract, netlist, parasitics and constraints in one session, then a timing
-# model of each corner in a session of its own
-VIEWS := $(FLOW)/views
-export VIEWS_DIR := $(abspath $(VIEWS))
+# Hand-off views of a routed database: abstract, netlist and the SDC of both modes in one session,
+# then the SPEF and timing model of each corner in a session of its own. The GDS is the database's
+# own target, named here as a prerequisite only.
+# $(call views_rules,TARGET,DATABASE,CONSTRAINTS,FOLDER,NAME,GDS,LOGS)
 VIEW_CORNERS := SS TT FF
+VIEW_SCRIPTS := flow/views.tcl flow/checks.tcl $(SETTINGS) flow/settings/finish.tcl
 
-views: $(VIEWS)/maltese_c2c.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/maltese_c2c_$(corner).lib) $(RESULTS)/6_final.gds
+define views_rules
+.PHONY: $(1)
+$(1): $(addprefix $(4)/$(5),.lef .v _func.sdc _shift.sdc) $(foreach corner,$(VIEW_CORNERS),$(4)/$(5)_$(corner).lib $(4)/$(5)_$(corner).spef) $(6)
+	@echo "Views of $(2) in $(4)"
 
-$(VIEWS)/maltese_c2c.lef: $(RESULTS)/6_final.odb flow/views.tcl flow/settings/finish.tcl
-	VIEW=common $(call layout,flow/views.tcl,$(LOGS)/views_common.log)
+$(4)/$(5).lef $(4)/$(5).v $(4)/$(5)_func.sdc $(4)/$(5)_shift.sdc &: $(2) $(3)/func.sdc $(3)/shift.sdc $(VIEW_SCRIPTS)
+	@mkdir -p $(7)
+	VIEW=common VIEWS_DB=$(abspath $(2)) VIEWS_CONSTRAINTS=$(abspath $(3)) VIEWS_DIR=$(abspath $(4)) VIEWS_NAME=$(5) \
+	  $$(call layout,flow/views.tcl,$(7)/views_$(5)_common.log)
 
-$(VIEWS)/maltese_c2c_%.lib: $(RESULTS)/6_final.odb flow/views.tcl flow/settings/finish.tcl
-	VIEW=$* $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
+$(4)/$(5)_%.lib $(4)/$(5)_%.spef: $(2) $(3)/func.sdc $(VIEW_SCRIPTS)
+	@mkdir -p $(7)
+	VIEW=$$* VIEWS_DB=$(abspath $(2)) VIEWS_CONSTRAINTS=$(abspath $(3)) VIEWS_DIR=$(abspath $(4)) VIEWS_NAME=$(5) \
+	  $$(call layout,flow/views.tcl,$(7)/views_$(5)_$$*.log)
+endef
+
+$(eval $(call views_rules,views,$(RESULTS)/6_final.odb,constraints,$(FLOW)/views,maltese_c2c,$(RESULTS)/6_final.gds,$(LOGS)))
+
+# Pin order of each edge of the routed layout, a table that the integration notes include
+.PHONY: pin-order
+pin-order: doc/pin_order.rst
+
+doc/pin_order.rst: $(RESULTS)/6_final.def scripts/pin_order.tcl
+	tclsh scripts/pin_order.tcl $(RESULTS)/6_final.def $@
 
 # Floorplan and scan targets on the placed layout, and the same check seen to fail on faults
 check-floorplan: $(RESULTS)/3_place.def
@@ -162,6 +180,9 @@ ci:
 .PHONY: power-sources
 power-sources: $(RESULTS)/6_final.def
 	CHECK_DEF=$(RESULTS)/6_final.def $(call layout_check,scripts/bump_sources.tcl,$(LOGS)/bump_sources.log)
+
+# The 1.06 GHz revision, by timing ECO on the routed base
+include eco/eco.mk
 
 # Everything from a clean checkout to GDS, then the sign-off command and the own checks.
 # The sign-off verdict is the command's; OPEN (misses on the pending list) still exits 0.

@@ -5,30 +5,43 @@ Maltese-C2C is placed four times on each compute die, one for each
 die-to-die link, between the mesh and the die-to-die adapter. Its data ports
 are all on the north edge, the adapter's to the west and the mesh's to the
 east, so the adapter and the mesh stop must abut that edge in the bridge's
-bit order. This chapter lists what the chip around the bridge must provide.
-The ports, formats and behaviour themselves are in the Interface chapter.
+bit order. The bridge is handed over in two revisions with the same
+netlist function, pins, outline, power grid and clock tree: the base,
+signed off at 1.02 GHz, and a 1.06 GHz revision made from it by timing ECO.
+This chapter lists what the chip around the bridge must provide and what
+it receives. The ports, formats and behaviour themselves are in the
+Interface chapter.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 16 16 18 34
 
    * - Clock
-     - Frequency
+     - Base revision
+     - ECO revision
+     - Uncertainty (setup, hold)
      - Notes
    * - ``clk_core``
-     - 1.02 GHz (base), 1.06 GHz (ECO revision)
-     - Mesh port and adapter stream. Closed at SS, 0.63 V, 100 C with 30 ps
-       setup uncertainty.
+     - 0.980 ns (1.02 GHz)
+     - 0.943 ns (1.06 GHz)
+     - 30 ps, 8 ps
+     - Mesh port and adapter stream. Closed at SS, 0.63 V, 100 C.
    * - ``clk_fabric``
-     - 250 MHz
-     - AHB-Lite only, asynchronous to ``clk_core``, 100 ps setup
-       uncertainty.
+     - 4 ns (250 MHz)
+     - 4 ns (250 MHz)
+     - 100 ps, 8 ps
+     - AHB-Lite only, asynchronous to ``clk_core``.
    * - both, shift mode
-     - 100 MHz
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+     - as above
      - Scan shift with ``scan_en`` high and ``test_mode`` high.
+
+The core period is the only constraint that differs between the
+revisions. The ECO keeps the base's clock tree.
 
 The two clocks need no phase relation. An AHB-Lite access is served in the
 core domain, so ``clk_core`` must run for an access to complete. With
@@ -58,13 +71,25 @@ revisions. The bridge registers every port within a few microns of its pin.
      - 1.8 ns
      - 1.8 ns
 
+Each share is counted from the mean arrival of the port's clock at the
+bridge's registers, not from the clock pin, so the bridge's own insertion
+delay is already allowed for and the chip must balance its side to that
+arrival. The minimum delay is 0 on every port. The handed-over SDC writes
+each delay against the register clock pin whose arrival lies nearest the
+mean (``-reference_pin``). The mesh and adapter shares are on ``clk_core``
+and the AHB-Lite share is on ``clk_fabric``. The scan ports are covered
+under Test.
+
 Resets
 ------
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and asynchronous. Each
 passes a synchronizer in its own domain, so a pulse of any width is caught,
 also between edges or with the clock stopped. Each domain can be reset
-alone, and the other keeps running.
+alone, and the other keeps running. What every port does during and after
+each reset is stated in the Interface chapter, sections Resets, Core reset
+alone and Fabric reset alone, and the requirements below are listed there
+under Integration requirements.
 
 * The mesh's side of this link, credits included, must be reset whenever
   ``rst_core_n`` is asserted. The bridge's link layer starts in STOP after a
@@ -96,6 +121,9 @@ Link-side requirements
 
 The far side of the link must behave as follows. The bridge cannot detect a
 breach of these, so they are the chip's and the far die's to guarantee.
+The Interface chapter gives the protocol behind them in Retry and reissue,
+Banked grant and Link reset marker, and the mesh link layer in Credits and
+Link activation.
 
 * The far side is one retry domain. Its link agent sends every RetryAck and
   PCrdGrant for the homes behind it, so a PCrdType names a credit on this
@@ -153,6 +181,15 @@ PHY and the seal ring and carry no pins.
      - 446
      - Mesh stop, flits and credits out of the bridge.
 
+The table below gives every pin in order along its edge, grouped by bus,
+with its layers and the span of its pin centres. It is generated from the
+routed base layout by ``scripts/pin_order.tcl`` (``make pin-order``). The
+ECO revision keeps every pin where it is, so the table holds for both
+revisions. The supplies are not edge pins: VDD and VSS are the M9 straps
+of the grid, which the LEF abstract carries as pins.
+
+.. include:: pin_order.rst
+
 Power feed
 ----------
 
@@ -166,10 +203,52 @@ x = (i + 0.5) x 41.63 um and y = (j + 0.5) x 38.88 um from the core's lower
 left corner (i = 0 to 6, j = 0 to 2), each moved to the nearest strap of its
 net.
 
+The sign-off configuration of both revisions feeds the grid at these
+points on M9, in um from the die's lower left corner (``make
+power-sources`` prints them from the routed layout). Each row of sites is
+at the same y for both nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Net, x of column
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - VDD
+     - 21.780
+     - 64.980
+     - 108.180
+     - 144.180
+     - 187.380
+     - 230.580
+     - 273.780
+   * - VSS
+     - 25.380
+     - 61.380
+     - 104.580
+     - 147.780
+     - 190.980
+     - 226.980
+     - 270.180
+
+The rows are at y = 20.520, 59.400 and 98.280 um, which gives 21 feed
+points for each net.
+
 The block's static IR drop is held to 3% per rail, measured from these
 sites, with 3 mW charged to each of its ten SRAM macros. That is this
 level's share only: the drop from the package to the sites is the chip's
-and adds to it.
+and adds to it. The base revision's whole sign-off run (run record Base
+sign-off pass, layout of commit 1f53073) measured 2.48% on VDD and 2.38% on
+VSS. The figures are estimates, because the SRAM macros' Liberty is a
+typical view only. The run record Static IR drop of the power grid
+explains the grid change that brought the drop under the limit. The ECO
+revision keeps the grid, and its own drop is reported with its sign-off.
 
 Test
 ----
@@ -177,39 +256,136 @@ Test
 ``test_mode`` high selects the reset pins in place of the synchronizers for
 the logic's reset and holds every clock gate open. The flops that gate the
 port handshake outputs in a core reset stay on the synchronizer and are
-controlled by the scan chains. ``scan_en`` high shifts the 16 chains.
-``scan_in[15]`` and ``scan_out[15]`` belong to the chain on ``clk_fabric``,
-and the other 15 chains are on ``clk_core``. The four asynchronous flops of
-the reset synchronizers are the only flops outside the chains. In
-functional operation ``test_mode`` and ``scan_en`` must be held low.
-
-Hand-off views
---------------
-
-Two routed databases are handed over: the base revision, signed off at
-1.02 GHz, and the ECO revision, signed off at 1.06 GHz under the same
-limits. Each comes with its sign-off configuration, and the ECO revision
-with its record of rounds (WNS, TNS, hold slack and changed instances for
-each). The Makefile builds these views for each revision:
+controlled by the scan chains. ``scan_en`` high shifts the 16 chains at up
+to 100 MHz. The four asynchronous flops of the reset synchronizers are the
+only flops outside the chains. In functional operation ``test_mode`` and
+``scan_en`` must be held low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 16 18 26 26
+
+   * - Chain
+     - Clock
+     - Flops
+     - Input
+     - Output
+   * - 0 to 14
+     - ``clk_core``
+     - 1,046 each
+     - ``scan_in[0]`` to ``scan_in[14]``
+     - ``scan_out[0]`` to ``scan_out[14]``
+   * - 15
+     - ``clk_fabric``
+     - 68
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+
+The chain lengths are those of the base layout as its placement stage
+stitched them (15,758 flops in all), and the ECO revision keeps them. The
+Specification (Resets and test) gives the stitching rules. In shift mode
+the scan ports have 2 ns of the 10 ns period outside the bridge. In
+functional mode they carry no function and are constrained to a tenth of
+the period (98 ps on ``clk_core``, 400 ps for chain 15 on ``clk_fabric``)
+so that they stay timed.
+
+Revisions and views
+-------------------
+
+Both revisions are handed over as routed databases with their sign-off
+configurations. The ECO revision also comes with its record of rounds,
+which gives WNS, TNS, hold slack and changed instances for each round.
+Every view is built by make from a checkout with the installed tools, and
+none is committed: databases, GDS, SPEF, netlists, LEF, Liberty and SDC all
+lie under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
    * - View
-     - Use
+     - Base revision, 1.02 GHz
+     - ECO revision, 1.06 GHz
+   * - make target
+     - ``make views``
+     - ``make eco-views``
+   * - Database
+     - ``build/flow/results/6_final.odb``
+     - ``build/eco/results/eco_final.odb``
    * - GDS
-     - Layout, merged with the cells and macros.
-   * - LEF
-     - Abstract with pins, obstructions and the M9 supply straps.
+     - ``build/flow/results/6_final.gds``
+     - ``build/eco/results/eco_final.gds``
+   * - LEF abstract
+     - ``build/flow/views/maltese_c2c.lef``
+     - ``build/eco/views/maltese_c2c_1g06.lef``
    * - Liberty
-     - Timing views of the block at the sign-off corners.
+     - ``maltese_c2c_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``maltese_c2c_1g06_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - Netlist
-     - Routed Verilog netlist.
+     - ``maltese_c2c.v``
+     - ``maltese_c2c_1g06.v``
    * - SPEF
-     - Extracted parasitics of the routed block.
+     - ``maltese_c2c_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``maltese_c2c_1g06_SS.spef``, ``_TT.spef``, ``_FF.spef``
    * - SDC
-     - Constraints by mode (functional and shift).
+     - ``maltese_c2c_func.sdc``, ``maltese_c2c_shift.sdc``
+     - ``maltese_c2c_1g06_func.sdc``, ``maltese_c2c_1g06_shift.sdc``
+   * - Sign-off configuration
+     - ``signoff/maltese_c2c.toml``
+     - ``signoff/maltese_c2c_eco.toml``
+   * - Timing figures
+     - run record Base sign-off pass
+     - run record 1.06 GHz ECO rounds
 
-The README states whether each revision is signed off, and lists any check
-that is still open with its figure and cause.
+The views other than GDS lie in ``build/flow/views`` and ``build/eco/views``.
+The cell is ``maltese_c2c`` in every LEF, Liberty and netlist, so the two
+revisions can replace each other at the top. Only the Liberty library
+names tell them apart (``maltese_c2c_SS`` and ``maltese_c2c_1g06_SS``).
+
+The views are written from the routed database by ``flow/views.tcl``: the
+abstract, the netlist and the SDC of both modes in one session, and the
+SPEF and Liberty of each corner in a session of its own, with only that
+corner's cell Liberty loaded. Each corner's SPEF is extracted in its own
+session and the model is timed on that file. The kit has one set of extraction rules, so the
+three SPEF files carry the same capacitance on every net. The Liberty
+models are of the functional mode. They are written from a copy of the
+functional constraints in which the clock ports have no driving cell and
+every other input keeps ``BUFx4_ASAP7_75t_R``, as in sign-off. Their arcs
+are tables over the clock pin's transition, so your own clock slew
+applies. They leave out the path exceptions that end at a clock, such as
+the bounds of the clock crossings, so they can be tighter than the block's
+own sign-off. The SDC files are written after the constraints are read on
+the routed database with the tree built, so every port delay names its
+reference register.
+
+One set of make rules serves both revisions. The Makefile's macro
+``views_rules`` takes the target name, the database, the folder with
+``func.sdc`` and ``shift.sdc``, the output folder, the base name of the
+files, the GDS and the log folder. ``make views`` is the base's call of it,
+and ``make eco-views`` the ECO revision's, with the database, constraints
+and names of the table above. The script itself reads the same settings
+from ``VIEWS_DB``, ``VIEWS_CONSTRAINTS``, ``VIEWS_DIR``, ``VIEWS_NAME`` and
+``VIEW`` (``common``, ``SS``, ``TT`` or ``FF``).
+
+The base revision is signed off at 1.02 GHz with a setup slack of
++56.3 ps and a hold slack of +5.8 ps, the worst over modes and corners, in
+the whole sign-off run of the run record Base sign-off pass. The ECO
+revision's timing figures, for each round and for its final database, are
+given only in the run record 1.06 GHz ECO rounds, and this chapter repeats none of
+them. The README states whether each revision is signed off, and lists
+any check that is still open with its figure and cause.
+
+Open items
+----------
+
+* The 1.06 GHz revision is in progress. Its database, views and sign-off
+  are not available yet.
+* Figures that pass through the SRAM macros, such as the IR drop, power and
+  the timing of macro paths, are estimates, because the macros' Liberty is
+  a typical view only.
+* The SRAM macros have no layout in the platform, so the GDS holds them
+  as empty cells and the chip must merge their layout.
+* The sign-off DRC deck ran on 72 of the die's 360 windows, as the command
+  samples them, and 68,203 markers in the 16 rules that stock blocks also
+  break were not judged.
+* Further open items will be added here before the views are released.

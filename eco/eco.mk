@@ -76,3 +76,6 @@ ECO_EQCHECK_DIR = $(realpath $(ECO))/eqcheck
 eco-equivalence: $(ECO_RESULTS)/eco_final.odb
 	@mkdir -p $(ECO_LOGS)
 	$(call equivalence_check,$(ECO_RESULTS)/eco_final.odb,$(ECO_EQCHECK_DIR),$(ECO_LOGS))
+
+# Hand-off views of the revision, by the base's recipe
+$(eval $(call views_rules,eco-views,$(ECO_RESULTS)/eco_final.odb,$(ECO_CONSTRAINTS),$(ECO)/views,maltese_c2c_1g06,$(ECO_RESULTS)/eco_final.gds,$(ECO_LOGS)))
