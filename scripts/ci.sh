@@ -30,6 +30,8 @@ signoff_step() {
 }
 
 step "lock, design, bench, coverage and mutants" signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step "lock of the 1.06 GHz configuration" signoff run signoff/maltese_c2c_eco.toml --only lock --out build/signoff/ci_eco_lock
+step "own checks seen to fail on bad inputs" make check-slvt-fails check-outline-fails eco-check-caps-fails
 step "flow through global placement, floorplan check, equivalence" make ci-flow
 step "early sign-off on the placed layout" signoff_step --early build/flow/results/3_place.def
 
