@@ -184,12 +184,18 @@ power-sources: $(RESULTS)/6_final.def
 # The 1.06 GHz revision, by timing ECO on the routed base
 include eco/eco.mk
 
-# Everything from a clean checkout to GDS, then the sign-off command and the own checks.
-# The sign-off verdict is the command's; OPEN (misses on the pending list) still exits 0.
+# Both revisions from a clean checkout to GDS and views, the own checks of each, then the sign-off
+# command on each configuration. The second run goes on where the first fails, and make then fails.
+# The verdict is the command's; OPEN (misses on the pending list) still exits 0.
+SIGNOFF_ARGS ?=
 .PHONY: signoff model
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	$(MAKE) own-checks
-	signoff run signoff/maltese_c2c.toml
+	$(MAKE) eco-own-checks
+	status=0; \
+	signoff run signoff/maltese_c2c.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/maltese_c2c_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # The two Murphi protocol models, outside CI
 model:

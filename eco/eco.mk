@@ -12,6 +12,7 @@ ECO_ROUNDS := $(sort $(patsubst eco/round_%.tcl,%,$(wildcard eco/round_[1-9].tcl
 ECO_LAST := $(if $(ECO_ROUNDS),$(ECO_RESULTS)/round_$(lastword $(ECO_ROUNDS)).odb,$(RESULTS)/6_final.odb)
 
 .PHONY: eco-constraints eco-round0 eco-rounds eco-final eco-gds eco-check-caps eco-check-caps-fails eco-equivalence
+.PHONY: eco-own-checks
 
 # Copies of the base's constraints with the core period patched
 eco-constraints: $(ECO_CONSTRAINTS)/func.sdc
@@ -25,7 +26,7 @@ $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc &: constraints/func.sdc
 # Round 0: the unchanged base at 943 ps, by the sign-off timing group of the revision's configuration
 eco-round0: $(RESULTS)/6_final.def $(ECO_CONSTRAINTS)/func.sdc
 	signoff run signoff/maltese_c2c_eco.toml -D eco_def=$(RESULTS)/6_final.def -D eco_gds=$(RESULTS)/6_final.gds \
-	  --only slack -v --out $(ECO)/signoff_round0 | tee $(ECO_LOGS)/round0.log
+	  --only slack -v --out $(ECO)/signoff_round0 | tee $(ECO_LOGS)/round0.log; test $${PIPESTATUS[0]} -eq 0
 
 # Round N on round N-1's database; a round redoes when the content of what it reads changes
 ECO_SCRIPTS := eco/load.tcl flow/checks.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/route.tcl flow/settings/finish.tcl
@@ -58,7 +59,7 @@ $(ECO_RESULTS)/eco_final.gds: $(ECO_RESULTS)/eco_final.odb tools/write_gds.tcl f
 
 # Changed instances, SLVT share, macros and grid of the revision against the base
 eco-check-caps: $(ECO_RESULTS)/eco_final.def $(RESULTS)/6_final.def
-	python3 scripts/check_eco_caps.py $(RESULTS)/6_final.def $(ECO_RESULTS)/eco_final.def | tee $(ECO_LOGS)/caps.log
+	set -o pipefail; python3 scripts/check_eco_caps.py $(RESULTS)/6_final.def $(ECO_RESULTS)/eco_final.def | tee $(ECO_LOGS)/caps.log
 
 eco-check-caps-fails:
 	@mkdir -p $(ECO_LOGS)
@@ -79,3 +80,9 @@ eco-equivalence: $(ECO_RESULTS)/eco_final.odb
 
 # Hand-off views of the revision, by the base's recipe
 $(eval $(call views_rules,eco-views,$(ECO_RESULTS)/eco_final.odb,$(ECO_CONSTRAINTS),$(ECO)/views,maltese_c2c_1g06,$(ECO_RESULTS)/eco_final.gds,$(ECO_LOGS)))
+
+# Own checks of the revision: caps and equivalence against the base and the RTL, then the base's
+# own checks on the revision's netlist
+eco-own-checks: eco-check-caps eco-check-caps-fails eco-equivalence
+	$(MAKE) own-checks CHECK_NETLIST=$(ECO_RESULTS)/eco_final.v CHECKS=$(ECO)/checks
+	@echo "ECO own checks: PASS"
