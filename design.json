@@ -79,7 +79,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=parked_order",
+      "+test=upper_tags"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1020,10 +1020,99 @@ together take under 40 s in Verilator.
      - Random mix of every opcode, size, order, retries and grants, with
        random stalls on ``d2d_tx_ready``, ``d2d_rx_valid`` and the mesh
        credits. Seed from a plusarg.
+   * - ``parked_order``
+     - Reads hold tags 0 to 146, and ten reads retried on their own credit
+       types take tags 147 to 156. Their grants arrive in tag order while
+       ``d2d_tx_ready`` is low, so the later winners are parked. Run twice,
+       first with the parked pointer at its reset value, then with it at
+       tag 156, where the next parked entry to leave is the lowest.
+   * - ``upper_tags``
+     - Reads hold tags 0 to 31, and full-line writes then take every tag
+       from 32 to 159, so tags 128 to 159 write the lines of the reads. Every
+       write takes both beats, and every entry clears once the far side
+       completes.
 
 Besides the bench, a short four-state simulation checks that no control
 output is unknown after reset, and a scan shift simulation runs through
 every chain.
+
+You can run the bench outside the sign-off command with ``make bench``. It
+runs every run of the bench section of ``design.json`` in the simulator, in
+four states, on the RTL with the SRAM models and with models of the kit
+cells that the RTL instantiates, which ``make`` generates from the kit's
+Liberty. It writes one log a run under ``build/checks/bench/`` and fails
+when any run fails. ``make bench-fails`` runs ``upper_tags`` on a copy of
+the RTL whose tracker entry 136 never takes a second write beat, and passes
+only when that run fails.
+
+Mutants without an effect at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check draws its mutants at random with a fixed seed.
+Three of those it draws change logic whose value never reaches a port or a
+register, so no run of the bench can kill them. The reasoning for each
+follows from the signals involved. Each was also applied by hand to a copy
+of the RTL, and ``make bench`` on that copy passed every run.
+
+*Link reset marker ahead of a reissue.* The mutant drops the term
+``~marker_pending`` from ``take_reissue`` in ``c2c_packer``. A core reset
+sets ``marker_pending``, clears ``skid_valid`` and empties the packer's
+reissue queue at the same edge. In the first cycle after the reset the
+marker alone makes ``chunk_valid`` high while ``skid_valid`` is low, so
+``chunk_fire`` is high and ``marker_pending`` clears at the next edge. A
+reissue needs a RetryAck to a first issue, and first issues leave only
+behind the marker, so the reissue queue is still empty in that cycle.
+``reissue_pending`` is therefore low whenever ``marker_pending`` is high,
+and the term never changes ``take_reissue``. The same holds for the term in
+``take_issue``, because ``issue_valid`` is also reset.
+
+*Response table entry 102.* The mutant opens the clock gate of entry 102 of
+``c2c_response_table`` whenever ``write_line`` is 102, with or without
+``write_enable``. ``write_line`` and ``write_requester`` come from
+registers that load together at every pop of the REQ ingress queue, so the
+entry can only load again the requester of the last popped request whose
+candidate tag was 102. With 160 tracker entries, line 102 belongs to tag
+102 alone. The entry is read only by a response forwarded on tag 102. Such
+a response needs tag 102 to hold a write, a dataless request or an ordered
+read, and that request wrote the entry at its own allocation. While it
+holds the tag, no candidate is tag 102 (a candidate is always a free tag,
+or tag 0 when none is free), so the next pop moves ``write_line`` away from
+102. A load without ``write_enable`` therefore writes the same requester
+again, or writes one that no response reads before the next allocation of
+tag 102 rewrites the entry. The argument covers entries 32 to 127. Entries
+0 to 31 are shared with tags 128 to 159, and there the term is needed.
+
+*Head class of the REQ ingress queue.* The mutant changes
+``queue_count > 4'd1`` to ``queue_count > 4'd0`` where ``c2c_mesh_ingress``
+updates ``head_class`` at a pop. The two differ only at a pop that empties
+the queue without a push in the same cycle, where the mutant loads the
+stale class of the next queue entry. The queue is then empty and
+``head_valid`` is low. Every use of ``head_class`` (``alloc_valid``,
+``local_fire``, and through them the tag allocation, the request registers
+and the own-response push) is gated by ``head_valid``. The next push finds
+the count at 0 and loads ``head_class`` from the pushed flit in both forms,
+so the class is the same whenever the queue holds a request.
+
+The table lists the resulting changes for the next functional revision of
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Change
+   * - ``c2c_packer``
+     - Remove ``~marker_pending`` from ``take_reissue`` and ``take_issue``.
+       It has no function.
+   * - ``c2c_mesh_ingress``
+     - Let the second branch of the ``head_class`` update test
+       ``queue_pop`` alone, without the compare of ``queue_count`` with 1.
+       The compare has no function.
+   * - ``c2c_response_table``
+     - None. The ``write_enable`` term of entries 32 to 127 has no logic
+       function, but it keeps the entry's clock gate closed between
+       allocations and so saves clock power.
 
 Protocol models
 ~~~~~~~~~~~~~~~
