@@ -188,13 +188,14 @@ include eco/eco.mk
 # command on each configuration. The second run goes on where the first fails, and make then fails.
 # The verdict is the command's; OPEN (misses on the pending list) still exits 0.
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES := 8
 .PHONY: signoff model
 signoff: gds views eco-gds eco-views
 	$(MAKE) own-checks
 	$(MAKE) eco-own-checks
 	status=0; \
-	signoff run signoff/maltese_c2c.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/maltese_c2c_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/maltese_c2c.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/maltese_c2c_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # The two Murphi protocol models, outside CI
