@@ -286,7 +286,8 @@ stitched them (15,758 flops in all), and the ECO revision keeps them. The
 Specification (Resets and test) gives the stitching rules. In shift mode
 the scan ports have 2 ns of the 10 ns period outside the bridge. In
 functional mode they carry no function and are constrained to a tenth of
-the period (98 ps on ``clk_core``, 400 ps for chain 15 on ``clk_fabric``)
+the base period (98 ps on ``clk_core`` in both revisions, 400 ps for chain
+15 on ``clk_fabric``)
 so that they stay timed.
 
 Revisions and views
