@@ -11,8 +11,9 @@ with AllowRetry clear. Responses and read data come back by link tag, and
 the bridge restores the requester's source and transaction IDs before they
 leave on the mesh.
 
-The block is one flat level in ASAP7 with ten SRAM macros and about 48,000
-placed cells planned. The base revision is designed to close at 1.02 GHz,
+The block is one flat level in ASAP7 with ten SRAM macros. The plan put it
+at about 48,000 placed cells, and the frozen RTL gives 50,439 synthesized
+and 65,898 placed cells (Tracker size). The base revision is designed to close at 1.02 GHz,
 and the second revision to reach 1.06 GHz by timing ECO on the routed base
 database. Every limit applies to this one level.
 
@@ -824,8 +825,7 @@ sets most of the block's size, and the first synthesis gave:
 Both counts lie above 48,000 and fall with the entry count, so the smallest
 allowed value is the closest. The table below gives the first synthesis and
 placement at 160 entries, before the timing changes of the grant,
-allocation and link-read paths. The current RTL synthesizes to 50,491 cells
-at a 943 ps clock.
+allocation and link-read paths.
 
 .. list-table:: First synthesis and placement, 160 entries
    :header-rows: 1
@@ -850,9 +850,128 @@ at a 943 ps clock.
      - +6.6 ps (``u_tracker.u_tag_alloc``, line candidate to plain
        candidate)
 
-About 14,000 of the placed cells are inverters beside flops. ASAP7's flops
-have only an inverted output (QN), and synthesis keeps every register's RTL
-polarity, because the equivalence check pairs registers by name.
+The frozen RTL at 160 entries synthesizes to 50,439 cells (15,762 registers
+and 172 clock gates, the ten macros not counted), and the signed-off layout
+holds 65,898 placed cells with 10,541 um2 of cell area. These figures
+replace the planned 48,000. They come from the final layout of the flow at
+commit 1f53073, the base sign-off run in the table of runs, split by
+``make size-classes``. Placed cells are every standard cell except taps and
+fill, as the sign-off counts them, and each cell goes to the first class whose
+rule it meets.
+
+.. list-table:: Placed cells of the base layout by class
+   :header-rows: 1
+   :widths: 26 12 14 48
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Rule
+   * - registers
+     - 15,762
+     - 5,750.5
+     - Flops: 15,503 SDFHx1, 217 SDFHx2, 22 SDFHx3, 16 SDFHx4 and 4
+       DFFASRHQNx1
+   * - inverters beside registers
+     - 6,855
+     - 310.6
+     - A synthesis inverter driven by a register's QN or driving a
+       register's D pin directly
+   * - hold buffers
+     - 8,201
+     - 643.9
+     - Added by hold repair (``hold*``), 302 of them on macro inputs
+   * - repair buffers
+     - 6,230
+     - 460.8
+     - Added by timing and port repair (``rebuffer*``, ``output*``,
+       ``input*``, ``load_slew*``), 2,644 of them inverters
+   * - clock tree
+     - 1,240
+     - 289.3
+     - ``clkbuf*`` and the ten macro clock buffers
+   * - clock gates
+     - 172
+     - 112.3
+     - ``ICG*``
+   * - tie cells
+     - 345
+     - 15.1
+     - ``TIEHI*``, ``TIELO*``
+   * - logic
+     - 27,093
+     - 2,959.0
+     - All other cells
+   * - placed cells
+     - 65,898
+     - 10,541.3
+     - Taps (4,287), fill and the ten macros (7,909.8 um2) not counted
+
+Synthesis keeps every register's RTL polarity, because the equivalence check
+pairs registers by name, and ASAP7's flops have only an inverted output (QN).
+Of the 6,855 inverters that this leaves beside the registers, 5,142 follow a
+QN, 811 feed a D pin and 902 do both. They are 10.4% of the placed cells and
+2.9% of the cell area, and they take 1.32 mW of the 106.5 mW on the workload
+(at TT, from the workload's activity). On the ten worst setup paths at SS,
+five carry one of them, which adds 15 to 22 ps:
+
+.. list-table:: Inverters beside registers on the ten worst setup paths, SS
+   :header-rows: 1
+   :widths: 56 14 14 16
+
+   * - Endpoint
+     - Slack (ps)
+     - Inverters
+     - Their delay (ps)
+   * - ``u_tracker.u_tags_in_use.count[7]``
+     - 56.3
+     - 0
+     - 0
+   * - ``u_tracker.u_tags_in_use.count[6]``
+     - 56.7
+     - 0
+     - 0
+   * - ``u_packer.ldat_ready``
+     - 62.2
+     - 1
+     - 22.1
+   * - ``u_write_data_store.g_macro[3].u_ram.u_macro``
+     - 66.2
+     - 0
+     - 0
+   * - ``u_byte_enable_store.u_store.u_macro``
+     - 67.8
+     - 1
+     - 22.1
+   * - ``u_register_block.local_completions[8]``
+     - 68.3
+     - 1
+     - 16.0
+   * - ``u_register_block.local_completions[3]``
+     - 68.5
+     - 1
+     - 15.0
+   * - ``u_register_block.local_completions[12]``
+     - 68.6
+     - 0
+     - 0
+   * - ``u_register_block.local_completions[15]``
+     - 69.0
+     - 1
+     - 15.0
+   * - ``u_register_block.local_completions[23]``
+     - 69.7
+     - 1
+     - 15.0
+
+Hold and repair buffers together add 14,431 cells (1,105 um2) to the
+synthesized netlist, and the clock tree adds 1,240 more.
+
+The inverters cost little area and power for their count, and the paths
+that carry one keep 62 ps or more of setup slack at 0.980 ns. An area and
+power recovery after this release would therefore start with the hold
+buffers, which are the larger class, rather than with a synthesis that lets
+registers hold their complement.
 
 Other sizes
 ~~~~~~~~~~~

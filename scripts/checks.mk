@@ -1,4 +1,4 @@
-# Own checks: scan shift, reset X, SLVT share, starting outline
+# Own checks: scan shift, reset X, SLVT share, starting outline, testbench
 
 SHELL := /bin/bash
 include tools/checks.mk
@@ -17,7 +17,7 @@ MACRO_MODELS := $(sort $(wildcard macros/*.v))
 MACRO_NAMES := $(basename $(notdir $(MACRO_MODELS)))
 
 .PHONY: own-checks check-scan check-scan-fails check-reset-x check-reset-x-fails
-.PHONY: check-slvt check-slvt-fails check-outline check-outline-fails
+.PHONY: check-slvt check-slvt-fails check-outline check-outline-fails bench bench-fails
 
 own-checks: check-scan check-scan-fails check-reset-x check-reset-x-fails check-slvt check-slvt-fails \
   check-outline check-outline-fails
@@ -105,3 +105,70 @@ check-outline-fails:
 	  grep -q "^Outline: $$check.*FAIL" $(CHECKS)/outline_fails.log || \
 	    { echo "Outline missed the fault in $$check"; exit 1; }; done
 	@echo "Outline failed on the square floorplan, as it should"
+
+# Testbench on the RTL, every run of design.json's bench section. Each run gets its own file
+# list with its plusargs, and a run passes only on its BENCH PASS line. BENCH_RTL and BENCH_DIR
+# point it at a copy of the RTL, and BENCH_SELECT (a pattern on the plusargs) picks runs.
+BENCH_FILES := $(shell cat tb/bench.f)
+BENCH_RTL ?= $(CHECK_RTL)
+BENCH_DIR ?= $(CHECKS)/bench
+BENCH_SELECT ?= .
+
+bench: $(CHECKS)/models/rtl_cells.v $(BENCH_RTL) $(MACRO_MODELS) $(BENCH_FILES) tb/bench.f design.json
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  | grep -E -- '$(BENCH_SELECT)' > $(BENCH_DIR)/runs.txt || { echo "Bench: no run matches $(BENCH_SELECT)"; exit 1; }
+	@total=$$(grep -c . $(BENCH_DIR)/runs.txt); count=0; failed=""; start=$$SECONDS; \
+	while read -r plusargs <&3; do \
+	  count=$$((count + 1)); \
+	  name=$$(echo "$$plusargs" | sed 's/^+test=//; s/ +/_/g; s/[^A-Za-z0-9_]//g'); \
+	  printf '%s\n' $(CHECKS)/models/rtl_cells.v $(MACRO_MODELS) $(BENCH_RTL) $(BENCH_FILES) $$plusargs \
+	    > $(BENCH_DIR)/$$name.f; \
+	  echo "Bench: run $$count of $$total, $$plusargs"; \
+	  run_start=$$SECONDS; \
+	  if ( $(call simulate,$(BENCH_DIR)/$$name.f,maltese_c2c_tb,$(BENCH_DIR)/$$name.log) ) > /dev/null \
+	      && grep -q "^BENCH PASS" $(BENCH_DIR)/$$name.log; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; failed="$$failed $$name"; \
+	    grep -m 5 "^ERROR\|^BENCH FAIL" $(BENCH_DIR)/$$name.log; \
+	  fi; \
+	  echo "Bench: $$name $$verdict in $$((SECONDS - run_start)) s, $$(grep -h "^FIGURE cycles" $(BENCH_DIR)/$$name.log | cut -d' ' -f3) cycles"; \
+	done 3< $(BENCH_DIR)/runs.txt; \
+	echo "Bench: $$count runs in $$((SECONDS - start)) s, logs in $(BENCH_DIR)"; \
+	if [ -n "$$failed" ]; then echo "Bench: FAIL:$$failed"; exit 1; fi; \
+	echo "Bench: PASS"
+
+# The upper_tags run on a copy of the RTL whose tracker entry 136 never takes a second write beat
+bench-fails: $(CHECKS)/models/rtl_cells.v
+	rm -rf $(CHECKS)/bench_fails && mkdir -p $(CHECKS)/bench_fails
+	cp -r rtl $(CHECKS)/bench_fails/
+	patch --batch --forward -p1 -d $(CHECKS)/bench_fails < tests/cases/bench_second_beat_136.patch
+	@if $(MAKE) --no-print-directory bench BENCH_SELECT=upper_tags BENCH_DIR=$(CHECKS)/bench_fails/runs \
+	    BENCH_RTL="$$(echo $(CHECKS)/bench_fails/rtl/*.v)"; then \
+	  echo "Bench passed an RTL that drops a write beat"; exit 1; fi
+	@grep -q "^ERROR.*did not drain" $(CHECKS)/bench_fails/runs/upper_tags.log || \
+	  { echo "Bench missed the write that never completes"; exit 1; }
+	@echo "Bench failed on the dropped write beat, as it should"
+
+# Placed cells by class, with the power and the setup paths of the sign-off run's parasitics and activity
+.PHONY: size-classes
+SIGNOFF_RUN ?= build/signoff/maltese_c2c
+SIZE_OUTPUT ?= $(CHECKS)/size_classes
+
+# The layout is only read, so it is no prerequisite: make would otherwise rebuild it from the flow.
+SIZE_INPUTS = $(RESULTS)/6_final.def $(SIGNOFF_RUN)/parasitics/SS.spef $(SIGNOFF_RUN)/parasitics/TT.spef \
+  $(SIGNOFF_RUN)/activity/activity.tcl
+
+size-classes:
+	@for file in $(SIZE_INPUTS); do test -f $$file || { echo "Size classes: FAIL, no $$file"; exit 1; }; done
+	@mkdir -p $(SIZE_OUTPUT)
+	SIZE_CORNER=SS SIZE_OUTPUT=$(abspath $(SIZE_OUTPUT)) SIZE_DEF=$(abspath $(RESULTS)/6_final.def) \
+	  SIZE_SPEF=$(abspath $(SIGNOFF_RUN)/parasitics/SS.spef) \
+	  openroad -no_init -exit scripts/size_by_class.tcl > $(SIZE_OUTPUT)/SS.log 2>&1
+	SIZE_CORNER=TT SIZE_OUTPUT=$(abspath $(SIZE_OUTPUT)) SIZE_DEF=$(abspath $(RESULTS)/6_final.def) \
+	  SIZE_SPEF=$(abspath $(SIGNOFF_RUN)/parasitics/TT.spef) SIZE_ACTIVITY=$(abspath $(SIGNOFF_RUN)/activity/activity.tcl) \
+	  openroad -no_init -exit scripts/size_by_class.tcl > $(SIZE_OUTPUT)/TT.log 2>&1
+	@grep -q "^Classes: done" $(SIZE_OUTPUT)/SS.log && grep -q "^Classes: done" $(SIZE_OUTPUT)/TT.log || \
+	  { echo "Size classes: a run did not finish, see $(SIZE_OUTPUT)/*.log"; exit 1; }
+	@cat $(SIZE_OUTPUT)/classes_SS.txt $(SIZE_OUTPUT)/power_TT.txt $(SIZE_OUTPUT)/paths_SS.txt
