@@ -105,9 +105,20 @@ after synthesis).
      - 0
      - 10,541 (cells only)
 
+   * - `eco_rounds`_, round 0
+     - base database at 943 ps, no change
+     - sign-off timing
+     - +19.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - not run
+     - not run
+     - 10,541 (cells only)
+
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
 .. _route_markers: route_markers.rst
 .. _signoff_layout: signoff_layout.rst
 .. _ir_drop: ir_drop.rst
 .. _signoff_base_pass: signoff_base_pass.rst
+.. _eco_rounds: eco_rounds.rst
