@@ -80,8 +80,7 @@
       "+test=fabric_reset",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=parked_order",
-      "+test=upper_tags"
+      "+test=tags"
     ]
   },
   "spec": "doc/specification.rst",

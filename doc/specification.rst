@@ -1139,17 +1139,17 @@ together take under 40 s in Verilator.
      - Random mix of every opcode, size, order, retries and grants, with
        random stalls on ``d2d_tx_ready``, ``d2d_rx_valid`` and the mesh
        credits. Seed from a plusarg.
-   * - ``parked_order``
-     - Reads hold tags 0 to 146, and ten reads retried on their own credit
-       types take tags 147 to 156. Their grants arrive in tag order while
-       ``d2d_tx_ready`` is low, so the later winners are parked. Run twice,
-       first with the parked pointer at its reset value, then with it at
-       tag 156, where the next parked entry to leave is the lowest.
-   * - ``upper_tags``
-     - Reads hold tags 0 to 31, and full-line writes then take every tag
-       from 32 to 159, so tags 128 to 159 write the lines of the reads. Every
-       write takes both beats, and every entry clears once the far side
-       completes.
+   * - ``tags``
+     - Two parts on one bring-up. First, reads hold tags 0 to 31 and
+       full-line writes take every tag from 32 to 159, so tags 128 to 159
+       write the lines of the reads. Every write takes both beats, and every
+       entry clears once the far side completes. Then reads hold tags 0 to
+       146, and ten reads retried on their own credit types take tags 147
+       to 156. Their grants arrive in tag order while ``d2d_tx_ready`` is
+       low, so the later winners are parked. This is done twice, first with
+       the parked pointer at its reset value, then with it at tag 156, where
+       the next parked entry to leave is the lowest. Each part also runs
+       alone as ``upper_tags`` and ``parked_order``.
 
 Besides the bench, a short four-state simulation checks that no control
 output is unknown after reset, and a scan shift simulation runs through
@@ -1160,7 +1160,7 @@ runs every run of the bench section of ``design.json`` in the simulator, in
 four states, on the RTL with the SRAM models and with models of the kit
 cells that the RTL instantiates, which ``make`` generates from the kit's
 Liberty. It writes one log a run under ``build/checks/bench/`` and fails
-when any run fails. ``make bench-fails`` runs ``upper_tags`` on a copy of
+when any run fails. ``make bench-fails`` runs ``tags`` on a copy of
 the RTL whose tracker entry 136 never takes a second write beat, and passes
 only when that run fails.
 

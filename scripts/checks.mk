@@ -96,7 +96,7 @@ $(CHECK_FLOORPLAN_DEF): $(RESULTS)/2_1_floorplan.odb
 check-outline: $(CHECK_FLOORPLAN_DEF)
 	tclsh scripts/check_outline.tcl $(CHECK_FLOORPLAN_DEF)
 
-check-outline-fails:
+check-outline-fails: $(FLOW)/platform/fakeregfile_128x64.lef
 	@mkdir -p $(CHECKS)
 	@if tclsh scripts/check_outline.tcl tests/cases/outline_square.def > $(CHECKS)/outline_fails.log; then \
 	  cat $(CHECKS)/outline_fails.log; echo "Outline passed a square floorplan at low utilization"; exit 1; fi
@@ -139,15 +139,15 @@ bench: $(CHECKS)/models/rtl_cells.v $(BENCH_RTL) $(MACRO_MODELS) $(BENCH_FILES) 
 	if [ -n "$$failed" ]; then echo "Bench: FAIL:$$failed"; exit 1; fi; \
 	echo "Bench: PASS"
 
-# The upper_tags run on a copy of the RTL whose tracker entry 136 never takes a second write beat
+# The tags run on a copy of the RTL whose tracker entry 136 never takes a second write beat
 bench-fails: $(CHECKS)/models/rtl_cells.v
 	rm -rf $(CHECKS)/bench_fails && mkdir -p $(CHECKS)/bench_fails
 	cp -r rtl $(CHECKS)/bench_fails/
 	patch --batch --forward -p1 -d $(CHECKS)/bench_fails < tests/cases/bench_second_beat_136.patch
-	@if $(MAKE) --no-print-directory bench BENCH_SELECT=upper_tags BENCH_DIR=$(CHECKS)/bench_fails/runs \
+	@if $(MAKE) --no-print-directory bench BENCH_SELECT=tags BENCH_DIR=$(CHECKS)/bench_fails/runs \
 	    BENCH_RTL="$$(echo $(CHECKS)/bench_fails/rtl/*.v)"; then \
 	  echo "Bench passed an RTL that drops a write beat"; exit 1; fi
-	@grep -q "^ERROR.*did not drain" $(CHECKS)/bench_fails/runs/upper_tags.log || \
+	@grep -q "^ERROR.*did not drain" $(CHECKS)/bench_fails/runs/tags.log || \
 	  { echo "Bench missed the write that never completes"; exit 1; }
 	@echo "Bench failed on the dropped write beat, as it should"
 
