@@ -190,7 +190,7 @@ include eco/eco.mk
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 8
 .PHONY: signoff model
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-gds eco-views eco-constraints
 	$(MAKE) own-checks
 	$(MAKE) eco-own-checks
 	status=0; \

@@ -14,8 +14,13 @@ ECO_LAST := $(if $(ECO_ROUNDS),$(ECO_RESULTS)/round_$(lastword $(ECO_ROUNDS)).od
 .PHONY: eco-constraints eco-round0 eco-rounds eco-final eco-gds eco-check-caps eco-check-caps-fails eco-equivalence
 .PHONY: eco-own-checks
 
-# Copies of the base's constraints with the core period patched
-eco-constraints: $(ECO_CONSTRAINTS)/func.sdc
+# Copies of the base's constraints with the core period patched, and the design description that
+# names them with the 943 ps target
+eco-constraints: $(ECO_CONSTRAINTS)/func.sdc $(ECO)/design.json
+
+$(ECO)/design.json: design.json eco/design.py
+	@mkdir -p $(ECO)
+	python3 eco/design.py design.json > $@
 
 $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc &: constraints/func.sdc constraints/shift.sdc eco/constraints.patch
 	rm -rf $(ECO)/patch && mkdir -p $(ECO)/patch/constraints $(ECO_CONSTRAINTS)
@@ -24,7 +29,7 @@ $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc &: constraints/func.sdc
 	cp $(ECO)/patch/constraints/func.sdc $(ECO)/patch/constraints/shift.sdc $(ECO_CONSTRAINTS)/
 
 # Round 0: the unchanged base at 943 ps, by the sign-off timing group of the revision's configuration
-eco-round0: $(RESULTS)/6_final.def $(ECO_CONSTRAINTS)/func.sdc
+eco-round0: $(RESULTS)/6_final.def $(ECO_CONSTRAINTS)/func.sdc $(ECO)/design.json
 	signoff run signoff/maltese_c2c_eco.toml -D eco_def=$(RESULTS)/6_final.def -D eco_gds=$(RESULTS)/6_final.gds \
 	  --only slack -v --out $(ECO)/signoff_round0 | tee $(ECO_LOGS)/round0.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -30,7 +30,12 @@ signoff_step() {
 }
 
 step "lock, design, bench, coverage and mutants" signoff_step --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-step "lock of the 1.06 GHz configuration" signoff run signoff/maltese_c2c_eco.toml --only lock --out build/signoff/ci_eco_lock
+# The revision's design description names its patched constraints, which make writes
+eco_design_step() {
+  make eco-constraints && signoff run signoff/maltese_c2c_eco.toml --only lock,design --out build/signoff/ci_eco_design
+}
+
+step "lock and design of the 1.06 GHz configuration" eco_design_step
 step "own checks seen to fail on bad inputs" make check-slvt-fails check-outline-fails eco-check-caps-fails
 step "flow through global placement, floorplan check, equivalence" make ci-flow
 step "early sign-off on the placed layout" signoff_step --early build/flow/results/3_place.def

@@ -1,7 +1,10 @@
 # The 1.06 GHz revision: timing ECO rounds on the routed base database, signed off with a core
 # period of 943 ps. It shares the locked limits and the settings of the base's configuration.
 include = ["signoff/maltese_c2c.limits.toml", "signoff/maltese_c2c.common.toml"]
-design = "eco/design.json"
+
+# The base's design description with a 943 ps clk_core target and the patched constraints, which
+# make eco-constraints writes (eco/design.py)
+design = "build/eco/design.json"
 patience = 3
 
 # The layout under judgement; make eco-final writes it (-D eco_def=... times another, such as
