@@ -185,17 +185,24 @@ power-sources: $(RESULTS)/6_final.def
 include eco/eco.mk
 
 # Both revisions from a clean checkout to GDS and views, the own checks of each, then the sign-off
-# command on each configuration. The second run goes on where the first fails, and make then fails.
-# The verdict is the command's; OPEN (misses on the pending list) still exits 0.
+# command on each configuration. The two runs go side by side on 4 cores each, the second 10
+# minutes behind so that their records of figures are not written at once; make fails when either
+# fails. The verdict is the command's; OPEN (misses on the pending list) still exits 0.
 SIGNOFF_ARGS ?=
-SIGNOFF_CORES := 8
+SIGNOFF_CORES := 4
+SIGNOFF_STAGGER_S := 600
 .PHONY: signoff model
 signoff: gds views eco-gds eco-views eco-constraints
 	$(MAKE) own-checks
 	$(MAKE) eco-own-checks
+	@mkdir -p build/signoff
+	@echo "Sign-off: both configurations, logs in build/signoff/maltese_c2c.log and maltese_c2c_eco.log"
 	status=0; \
-	signoff run signoff/maltese_c2c.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/maltese_c2c_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/maltese_c2c.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/maltese_c2c.log 2>&1 & base=$$!; \
+	sleep $(SIGNOFF_STAGGER_S); \
+	signoff run signoff/maltese_c2c_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/maltese_c2c_eco.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	cat build/signoff/maltese_c2c.log build/signoff/maltese_c2c_eco.log; \
 	exit $$status
 
 # The two Murphi protocol models, outside CI
