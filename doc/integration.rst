@@ -379,14 +379,21 @@ any check that is still open with its figure and cause.
 Open items
 ----------
 
-* The 1.06 GHz revision is in progress. Its database, views and sign-off
-  are not available yet.
 * Figures that pass through the SRAM macros, such as the IR drop, power and
   the timing of macro paths, are estimates, because the macros' Liberty is
   a typical view only.
 * The SRAM macros have no layout in the platform, so the GDS holds them
   as empty cells and the chip must merge their layout.
-* The sign-off DRC deck ran on 72 of the die's 360 windows, as the command
-  samples them, and 68,203 markers in the 16 rules that stock blocks also
-  break were not judged.
-* Further open items will be added here before the views are released.
+* The sign-off DRC deck runs on 72 of the die's 360 windows, as the command
+  samples them, and the markers in the 16 rules that stock blocks also
+  break (68,203 on the base layout) are not judged.
+* A RetryAck that arrives after the DBIDResp or Comp of the same tag is
+  accepted as for a first issue and is not counted as a protocol error
+  (Specification, Grant pick and reissue). The RTL is frozen, so this
+  waits for a functional revision.
+* The timing models do not change when the clock ports lose their driving
+  cell: the model writer leaves driving cells out, and its arcs are tables
+  over the clock pin's transition. Your own clock slew therefore applies.
+* The revision's setup margin at the slow corner is 19.3 ps at 943 ps,
+  against 56.3 ps for the base at 980 ps (both from the sign-off's own
+  timing), and its hold margin is the base's 5.8 ps at the fast corner.

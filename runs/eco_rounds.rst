@@ -75,4 +75,25 @@ sign-off reading in setup.
 Sign-off of the revision
 ------------------------
 
-The whole sign-off run of the revision's configuration has not finished at this commit.
+A whole run of ``signoff/maltese_c2c_eco.toml`` on this database (run ``so_eco_full``, configuration
+of commit 2d56103, 73 minutes on 8 cores) passed 29 checks and failed only ``record``, because
+``runs/signoff.csv`` had no row for the revision yet. Its bench list was the one of that commit,
+before the tag runs were added.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 502 s
+   PASS  equiv        6 of 6 items passed, 589 s
+   PASS  slack        45 of 45 items passed, 1209 s
+   PASS  ir           2 of 2 items passed, 2608 s
+   PASS  clocks       16 of 16 items passed, 4379 s
+   PASS  goals        8 of 8 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for maltese_c2c_eco: run once with --record, and commit it
+   figures: ... power_mw=109.3 period_ns=0.943 setup_slack_ns=0.019321 hold_slack_ns=0.005757 ...
+   SIGNOFF FAIL maltese_c2c_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The frozen check found 0 changes in logic, ports, pins, pin order, outline and clock tree. The
+static drop was 2.53% on VDD and 2.44% on VSS, and the power on the workload 109.3 mW, both a
+little above the base's because the workload runs at the shorter period. The recorded run of the
+release checkout is in the run record Release runs.
