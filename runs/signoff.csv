@@ -14,3 +14,18 @@ maltese_c2c,setup_slack_ns,0.056321
 maltese_c2c,synth_cells,50439
 maltese_c2c,timed_endpoints,68301
 maltese_c2c,wire_length_um,707651
+maltese_c2c_eco,bench_cycles,3294
+maltese_c2c_eco,bench_link_gbps,67.84
+maltese_c2c_eco,cell_area_um2,10541.3
+maltese_c2c_eco,core_area_um2,33987
+maltese_c2c_eco,die_area_um2,34873
+maltese_c2c_eco,excepted_endpoints,852
+maltese_c2c_eco,exceptions,15
+maltese_c2c_eco,hold_slack_ns,0.005757
+maltese_c2c_eco,max_delays_ns,10.943
+maltese_c2c_eco,period_ns,0.943
+maltese_c2c_eco,power_mw,109.303
+maltese_c2c_eco,setup_slack_ns,0.019321
+maltese_c2c_eco,synth_cells,50439
+maltese_c2c_eco,timed_endpoints,68301
+maltese_c2c_eco,wire_length_um,707651
