@@ -115,6 +115,25 @@ after synthesis).
      - not run
      - 10,541 (cells only)
 
+   * - `signoff_release`_, base
+     - clean checkout of 1fc4f9a, whole sign-off, SIGNOFF PASS
+     - 6_final
+     - +56.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - not run
+     - 0
+     - 10,541 (cells only)
+   * - `signoff_release`_, 1.06 GHz
+     - clean checkout of 1fc4f9a, whole sign-off at 943 ps, SIGNOFF PASS
+     - eco_final
+     - +19.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - not run
+     - 0
+     - 10,541 (cells only)
+
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
 .. _route_markers: route_markers.rst
@@ -122,3 +141,4 @@ after synthesis).
 .. _ir_drop: ir_drop.rst
 .. _signoff_base_pass: signoff_base_pass.rst
 .. _eco_rounds: eco_rounds.rst
+.. _signoff_release: signoff_release.rst
