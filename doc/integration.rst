@@ -248,7 +248,8 @@ sign-off pass, layout of commit 1f53073) measured 2.48% on VDD and 2.38% on
 VSS. The figures are estimates, because the SRAM macros' Liberty is a
 typical view only. The run record Static IR drop of the power grid
 explains the grid change that brought the drop under the limit. The ECO
-revision keeps the grid, and its own drop is reported with its sign-off.
+revision keeps the grid, and its whole sign-off run (run record Release runs) measured 2.53% on
+VDD and 2.44% on VSS, a little above the base's because the workload runs at the shorter period.
 
 Test
 ----

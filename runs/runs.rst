@@ -134,6 +134,16 @@ after synthesis).
      - 0
      - 10,541 (cells only)
 
+   * - `signoff_release`_, release bars
+     - ``signoff run --release`` on both configurations, SIGNOFF PASS
+     - both
+     - +56.3 and +19.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - not run
+     - 0
+     - 10,541 (cells only)
+
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
 .. _route_markers: route_markers.rst

@@ -96,5 +96,17 @@ Figures through the SRAM macros rest on their typical-only Liberty and are estim
 Release bars
 ------------
 
-``signoff run --release`` on both configurations, in the same folder after the recorded figures
-were in place, is recorded below.
+``signoff run --release`` then ran on both configurations in the same folder, with the recorded
+figures in place (the checkout's ``runs/signoff.csv`` equal to commit 8ab50bc's), 8 cores each,
+side by side. Both ended SIGNOFF PASS with the release bars, the record check now comparing every
+figure with the record. The base's run took 81 minutes and the revision's 75.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS maltese_c2c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS maltese_c2c_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Only the record check differs from the recorded runs: it passes here, where a recording run
+writes the figures and marks the check not applicable.
