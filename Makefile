@@ -184,25 +184,32 @@ power-sources: $(RESULTS)/6_final.def
 # The 1.06 GHz revision, by timing ECO on the routed base
 include eco/eco.mk
 
-# Both revisions from a clean checkout to GDS and views, the own checks of each, then the sign-off
-# command on each configuration. The two runs go side by side on 4 cores each, the second 10
-# minutes behind so that their records of figures are not written at once; make fails when either
-# fails. The verdict is the command's; OPEN (misses on the pending list) still exits 0.
+# Revision 1.1, by functional ECO on the 1.06 GHz revision
+include eco/r11/r11.mk
+
+# Every database from a clean checkout to GDS and views (the base, the 1.06 GHz revision and
+# revision 1.1), the own checks of each, then the sign-off command on each configuration. At most two
+# runs go side by side, on 4 cores each, as two peak at about 43 GB: the base starts first, revision
+# 1.1 ten minutes behind it so that their records of figures are not written at once, and the 1.06
+# GHz revision once revision 1.1 has ended. make fails when any fails. The verdict is the
+# command's; OPEN (misses on the pending list) still exits 0.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 4
 SIGNOFF_STAGGER_S := 600
 .PHONY: signoff model
-signoff: gds views eco-gds eco-views eco-constraints
+signoff: gds views eco-gds eco-views eco-constraints r11-gds r11-views r11-constraints
 	$(MAKE) own-checks
 	$(MAKE) eco-own-checks
+	$(MAKE) r11-own-checks
 	@mkdir -p build/signoff
-	@echo "Sign-off: both configurations, logs in build/signoff/maltese_c2c.log and maltese_c2c_eco.log"
+	@echo "Sign-off: three configurations, logs in build/signoff/maltese_c2c.log, maltese_c2c_r11.log and maltese_c2c_eco.log"
 	status=0; \
 	signoff run signoff/maltese_c2c.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/maltese_c2c.log 2>&1 & base=$$!; \
 	sleep $(SIGNOFF_STAGGER_S); \
+	signoff run signoff/maltese_c2c_r11.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/maltese_c2c_r11.log 2>&1 || status=1; \
 	signoff run signoff/maltese_c2c_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/maltese_c2c_eco.log 2>&1 || status=1; \
 	wait $$base || status=1; \
-	cat build/signoff/maltese_c2c.log build/signoff/maltese_c2c_eco.log; \
+	cat build/signoff/maltese_c2c.log build/signoff/maltese_c2c_r11.log build/signoff/maltese_c2c_eco.log; \
 	exit $$status
 
 # The two Murphi protocol models, outside CI

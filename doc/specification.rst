@@ -277,9 +277,44 @@ further grant of that type is dropped. A RetryAck that finds a banked
 credit takes it at once, and its entry goes to the reissue head without
 waiting.
 
-A RetryAck that arrives after the entry's DBIDResp or Comp is accepted as
-for a first issue and is not counted as a protocol error. This is a known
-gap in the error checks.
+Revision 1.1 drops a RetryAck that comes after a response of the same
+issue. The tracker reads the entry's flags at edge 1, in the cycle in which
+the RetryAck stands in the receive register, beside the other accept terms.
+An entry has taken a response when ``done_r`` (Comp, CompDBIDResp or
+ReadReceipt) or ``released_r`` (DBIDResp or CompDBIDResp) is set, or, for a
+read, when either ``arrived_r`` bit (a CompData beat) is set. A flag is set
+at the edge after its response stands in the receive register, so a
+RetryAck in the next chunk finds it. The data slot of the same chunk is
+read through a bypass: a taken CompData beat (DataID bit 0 clear) whose tag
+equals the RetryAck's counts as taken first when the entry is a read. The
+response slot carries one response a chunk, so no other response can share
+a chunk with the RetryAck.
+
+Such a RetryAck is a protocol error. Its accept term stays low, so it is
+counted in PROTOCOL_ERRORS and never reaches the grant pick's stage
+register. It takes no banked credit, sends nothing to the reissue head and
+leaves the entry's flags as they were, and the entry completes normally.
+The check adds gates ahead of the stage register and the entry flags but no
+pipeline stage, so the bounds of Latency and throughput hold, and a reissue
+still leaves every cycle under back-to-back grants.
+
+The bypass looks at the entry's class, not at the beat's DataID. A beat
+beside the RetryAck that the read does not expect is itself dropped and
+counted, and the RetryAck with it, so the read then waits for data that a
+far side which really retried it never sends. Such a far side breaks two
+rules in one chunk. A write or dataless entry ignores a CompData beat of its
+tag, which is dropped and counted, and takes the RetryAck as before.
+
+Revision 1.0 (the base and the 1.06 GHz revision) lacks the check. While
+the entry is not complete it takes such a RetryAck as for a first issue:
+the entry waits on its credit, and a later PCrdGrant reissues it. An entry
+that completes while it waits is freed with its waiting flag still set in
+the grant pick, so a later PCrdGrant of that type reissues whatever request
+then holds the tag, with AllowRetry clear. A read whose only CompData beat
+shares a chunk with the RetryAck, and a write whose RetryAck follows its
+CompDBIDResp before its beats have left, both end this way. After the entry
+is complete, revision 1.0 drops the RetryAck and counts it, as a response
+to a free tag.
 
 Link read pick
 ~~~~~~~~~~~~~~
