@@ -3,6 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] .. load.tcl]
 source $::env(ECO_HOOK)
 load_eco $::env(ECO_START)
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 set entries 160
@@ -36,7 +37,7 @@ proc add_gate {master name inputs} {
   if {$cell eq "NULL"} {
     error "cannot add $master as $name"
   }
-  set out [odb::dbNet_create $::block eco${::round}_$name]
+  set out [odb::dbNet_create $::block eco${::round}_${name}_out]
   set x 0
   set y 0
   set count 0
@@ -145,6 +146,15 @@ proc split_loads {loads max_fanout} {
   return [concat [split_loads $low $max_fanout] [split_loads $high $max_fanout]]
 }
 
+# Hold every cell of the start where it is, so that the new cells take free sites and fillers only
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match FILLER* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+
 # Open the edit session of the router before the netlist changes
 eco_open_edits
 
@@ -163,7 +173,7 @@ for {set bit 0} {$bit < $tag_bits} {incr bit} {
   set dat_qn [add_gate BUFx2_ASAP7_75t_R data_tag_qn_$bit [list \
     A [pin_net [register "u_unpacker.dat_pin\[[expr {256 + $bit}]\]"] QN]]]
   lappend equal [add_gate XNOR2x1_ASAP7_75t_R same_tag_bit_$bit [list \
-    A [$block findNet eco${round}_tag_qn_$bit] B $dat_qn]]
+    A [$block findNet eco${round}_tag_qn_${bit}_out] B $dat_qn]]
 }
 set equal_low [add_gate AND4x2_ASAP7_75t_R same_tag_low [list A [lindex $equal 0] B [lindex $equal 1] \
   C [lindex $equal 2] D [lindex $equal 3]]]
@@ -211,8 +221,8 @@ for {set n 0} {$n < $entries} {incr n} {
 proc select_tree {name leaves inverted} {
   set level_inputs $leaves
   for {set bit 0} {$bit < $::tag_bits} {incr bit} {
-    set high_select [$::block findNet eco${::round}_tag_high_$bit]
-    set low_select [$::block findNet eco${::round}_tag_low_$bit]
+    set high_select [$::block findNet eco${::round}_tag_high_${bit}_out]
+    set low_select [$::block findNet eco${::round}_tag_low_${bit}_out]
     set next {}
     set index 0
     for {set i 0} {$i + 1 < [llength $level_inputs]} {incr i 2} {
@@ -266,14 +276,17 @@ give_d $error_event [add_gate AO21x1_ASAP7_75t_R rsp_error_event [list A1 $retry
 # Buffer the wide nets: the same-tag term to every entry, and each tag bit to its tree level
 buffer_loads $same_tag_entries 16 same_tag
 for {set bit 0} {$bit < $tag_bits} {incr bit} {
-  buffer_loads [$block findNet eco${round}_tag_low_$bit] 16 tag_low_$bit
-  buffer_loads [$block findNet eco${round}_tag_high_$bit] 16 tag_high_$bit
+  buffer_loads [$block findNet eco${round}_tag_low_${bit}_out] 16 tag_low_$bit
+  buffer_loads [$block findNet eco${round}_tag_high_${bit}_out] 16 tag_high_$bit
 }
 puts "Round $round: [llength $eco_cells] cells added, [llength [lsort -unique $eco_nets]] nets changed"
 
 # Supplies of the new cells, then legal places next to their fan-in and routes for the changed nets
 global_connect
 eco_place_and_route $reports/round_${round}_route.txt
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Keep the database before extraction, then time it on extracted parasitics

@@ -3,6 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] .. load.tcl]
 source $::env(ECO_HOOK)
 load_eco $::env(ECO_START)
+set_dont_use $dont_use_cells
 set round $::env(ECO_ROUND)
 
 # Repair the setup that round 1 cost on extracted parasitics, and route the repaired nets again.
