@@ -59,9 +59,10 @@ Tracker pipeline model
 
 ``model/tracker_pipeline.m`` steps the grant path one clock edge at a time
 with three tracker entries and two credit types. Each step chooses the
-received response (RetryAck, PCrdGrant, a completion or none), whether a
-request asks for a tag, ``d2d_tx_ready``, and the far side's answer to the
-first issue that leaves. The registers follow the grant column of the
+received chunk, whether a request asks for a tag, ``d2d_tx_ready``, and the
+far side's answer to the first issue that leaves. The chunk's response slot
+holds a RetryAck, a PCrdGrant, a completion or nothing, and its data slot a
+CompData beat or nothing. The registers follow the grant column of the
 pipeline table in the specification:
 
 .. list-table::
@@ -70,7 +71,8 @@ pipeline table in the specification:
    * - edge
      - register in the model
    * - 1
-     - ``rx``, the response at the receive pins
+     - ``rx`` and ``rx_beat``, the response and data slots at the receive
+       pins
    * - 2
      - ``tracker_in``, grant type and valid beside the tracker
    * - 3
@@ -83,13 +85,25 @@ pipeline table in the specification:
    * - 6
      - ``transmit``, the chunk at the transmit pins, with ``skid`` behind it
 
-The tables are the per-entry waiting bit and credit type, a banked credit
-counter per type, the round-robin pointer per type, the reissue queue
-(three entries) and the tag free list. The only stall is the transmit ready
-stall. The transmit and skid registers are the only ones that
-``d2d_tx_ready`` enables, and the stages above them move only while the
-skid register is empty. A reissue takes the request slot ahead of a first
-issue. There are no bypasses.
+The tables are the per-entry waiting bit, credit type and response flag, a
+banked credit counter per type, the round-robin pointer per type, the
+reissue queue (three entries) and the tag free list. The response flag
+stands for ``done_r``, ``released_r`` and ``arrived_r`` together. It is set
+at the edge after a CompData beat stands in ``rx_beat`` and cleared when the
+entry is freed. The only stall is the transmit ready stall. The transmit
+and skid registers are the only ones that ``d2d_tx_ready`` enables, and the
+stages above them move only while the skid register is empty. A reissue
+takes the request slot ahead of a first issue.
+
+As committed, the model checks revision 1.1. A RetryAck in ``rx`` is judged
+in its own cycle from the response flag of its entry and, through the one
+bypass in the model, from a beat of the same tag in ``rx_beat``. A late
+RetryAck is dropped there and never reaches ``tracker_in``. The far side
+may send a late RetryAck in the same chunk as the entry's beat, in the next
+chunk or in any later chunk before the completion, and may send it more
+than once. Setting ``LATE_RETRY_CHECK`` to false gives the revision 1.0
+model, in which the check is gone and the far side sends no beat and no
+late RetryAck.
 
 The model checks that a grant never picks an entry twice, that no grant is
 lost (for each type the grants owed, in flight and banked always equal the
@@ -97,7 +111,15 @@ retried entries not yet picked), that each reissue reaches the transmit
 pins within 7 cycles of its grant (or of its RetryAck when the grant was
 banked) while ``d2d_tx_ready`` stays high, that the free list never hands
 out a tag still in use, that the reissue queue never overflows, and that
-every request can complete.
+every request can complete. For the late RetryAck it checks that a RetryAck
+is dropped exactly when it is late, that an entry with its response flag
+set never waits on a credit or joins the reissue queue, and that a
+completion never finds its entry waiting or queued. The drop is what
+PROTOCOL_ERRORS counts, but the counter is not in the model. A banked
+credit taken by a late RetryAck would also break the grant balance above,
+and a reissue caused by one would reach a far side that did not retry the
+request. The two fault switches for the check stop at the drop check, so
+these later checks have not been seen to fail on them.
 
 Results
 -------
@@ -115,11 +137,17 @@ on two threads.
    * - messages
      - 2,267,409
      - 8,389,284
-     - 187 s
+     - 159 s
    * - tracker_pipeline
-     - 314,841
-     - 11,302,896
-     - 179 s
+     - 374,379
+     - 4,558,728
+     - 204 s
+
+The pipeline model fires each distinct clock edge once, because a credit
+type is chosen only in the rules that use it. With ``LATE_RETRY_CHECK``
+set to false it reached 314,841 states, as many as the revision 1.0 model
+before the check was added, and passed in 154 s (its verifier run alone,
+on two threads).
 
 ``make -C model broken`` turns on one fault switch at a time and expects
 each run to find an error. Each error is found within 10 s of checking, and
@@ -149,6 +177,13 @@ the whole target takes about 2 minutes, most of it compiling:
    * - ``FAULT_FREE_WINS``
      - a free and an allocation in one cycle keep only the free
      - free list handed out a tag in use
+   * - ``FAULT_NO_LATE_CHECK``
+     - a RetryAck is taken after a response of its issue (revision 1.0)
+     - late RetryAck taken or timely RetryAck dropped
+   * - ``FAULT_NO_BYPASS``
+     - the check reads the response flags but not the beat beside the
+       RetryAck
+     - late RetryAck taken or timely RetryAck dropped
 
 Counterexamples and their tests
 -------------------------------
@@ -214,7 +249,8 @@ testbench follow them.
 4. A grant that finds no entry waiting on its type is banked. A RetryAck
    that finds a banked credit of its type takes it at once and sends the
    entry straight to the reissue queue without setting its waiting bit. A
-   RetryAck is accepted only for a first issue. A DBIDResp, CompData or
+   RetryAck is accepted only for a first issue, and from revision 1.1
+   only before any other response of that issue. A DBIDResp, CompData or
    ReadReceipt is not accepted for an entry that waits on a credit.
 5. Write data is released when the far side's DBIDResp has arrived and
    every beat (one or two, from Size) is in. A write's tag is freed when
@@ -249,6 +285,17 @@ testbench follow them.
     skid register's chunk goes out before any other, then a reissue, then
     a first issue. With the transmit side ready the model's reissue leaves
     6 cycles after its grant, one less than the bound of 7.
+12. Revision 1.1 judges a RetryAck at edge 1, while it stands in the
+    receive register, against response flags that are themselves
+    registered. A response sets its flag at the edge after it stands in the
+    receive register, which is the edge at which the next chunk arrives, so
+    a RetryAck in the next chunk already finds the flag set. Only a beat in
+    the same chunk is too late for the flags, and the data slot is
+    therefore compared with the RetryAck's tag directly. The response slot
+    carries one response a chunk, so it needs no such bypass. A late
+    RetryAck is dropped before the grant stage register, so it cannot take
+    a banked credit or set the waiting bit, and the entry then completes as
+    if it had never arrived.
 
 What the models leave out
 -------------------------
@@ -271,4 +318,16 @@ leave out:
 - a second core reset before the marker has returned, which is checked
   only with ``RESET_WHILE_WAITING`` and is excluded by decision 6;
 - a stale response after a reset that reuses a transaction ID, because a
-  single flag marks traffic from before the last reset.
+  single flag marks traffic from before the last reset;
+- in the pipeline model, CompData beats for any tag but tag 0
+  (``BEAT_TAG``), a second beat, and DBIDResp, CompDBIDResp and
+  ReadReceipt ahead of the completion. Only tag 0 can therefore receive a
+  late RetryAck, and its response flag is set only from the data slot.
+  The response slot's flags are set at the same edge, so they follow the
+  same timing;
+- in the pipeline model, a beat in a chunk whose response slot holds a
+  PCrdGrant or a completion, since only a RetryAck reads the beat;
+- a late RetryAck after the completion, to a reissue or to a free tag, and
+  a response after a RetryAck of its issue. Both revisions drop these
+  with the checks of the Interface chapter, which the pipeline model does
+  not contain.

@@ -15,7 +15,9 @@ BROKEN := \
   messages:FAULT_NO_MARKER_WAIT \
   messages:RESET_WHILE_WAITING \
   tracker_pipeline:FAULT_LATE_CLEAR \
-  tracker_pipeline:FAULT_FREE_WINS
+  tracker_pipeline:FAULT_FREE_WINS \
+  tracker_pipeline:FAULT_NO_LATE_CHECK \
+  tracker_pipeline:FAULT_NO_BYPASS
 
 .PHONY: all broken clean
 all: $(addprefix $(BUILD)/,$(addsuffix .pass,$(MODELS)))
