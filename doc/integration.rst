@@ -5,9 +5,12 @@ Maltese-C2C is placed four times on each compute die, one for each
 die-to-die link, between the mesh and the die-to-die adapter. Its data ports
 are all on the north edge, the adapter's to the west and the mesh's to the
 east, so the adapter and the mesh stop must abut that edge in the bridge's
-bit order. The bridge is handed over in two revisions with the same
-netlist function, pins, outline, power grid and clock tree: the base,
-signed off at 1.02 GHz, and a 1.06 GHz revision made from it by timing ECO.
+bit order. The bridge is handed over as three routed databases with the
+same pins, outline, power grid and clock tree. Release 1.0 holds the base,
+signed off at 1.02 GHz, and a 1.06 GHz revision made from it by timing ECO,
+with the same netlist function. Revision 1.1 is the 1.06 GHz revision with
+one more error check, made by functional ECO on its routed database, and is
+the one that chip integration takes.
 This chapter lists what the chip around the bridge must provide and what
 it receives. The ports, formats and behaviour themselves are in the
 Interface chapter.
@@ -41,7 +44,8 @@ Clocks
      - Scan shift with ``scan_en`` high and ``test_mode`` high.
 
 The core period is the only constraint that differs between the
-revisions. The ECO keeps the base's clock tree.
+revisions, and revision 1.1 uses the 1.06 GHz revision's constraints
+unchanged. Both ECOs keep the base's clock tree.
 
 The two clocks need no phase relation. An AHB-Lite access is served in the
 core domain, so ``clk_core`` must run for an access to complete. With
@@ -294,55 +298,78 @@ so that they stay timed.
 Revisions and views
 -------------------
 
-Both revisions are handed over as routed databases with their sign-off
-configurations. The ECO revision also comes with its record of rounds,
-which gives WNS, TNS, hold slack and changed instances for each round.
-Every view is built by make from a checkout with the installed tools, and
-none is committed: databases, GDS, SPEF, netlists, LEF, Liberty and SDC all
-lie under ``build/``.
+Every database is handed over with its sign-off configuration. The ECO
+revisions also come with their records of rounds, which give WNS, TNS, hold
+slack and changed instances for each round. Every view is built by make
+from a checkout with the installed tools, and none is committed:
+databases, GDS, SPEF, netlists, LEF, Liberty and SDC all lie under
+``build/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 16 28 28 28
 
    * - View
-     - Base revision, 1.02 GHz
-     - ECO revision, 1.06 GHz
+     - Base, 1.02 GHz (release 1.0)
+     - ECO revision, 1.06 GHz (release 1.0)
+     - Revision 1.1, 1.06 GHz
    * - make target
      - ``make views``
      - ``make eco-views``
+     - ``make r11-views``
    * - Database
      - ``build/flow/results/6_final.odb``
      - ``build/eco/results/eco_final.odb``
+     - ``build/r11/results/eco_final.odb``
    * - GDS
      - ``build/flow/results/6_final.gds``
      - ``build/eco/results/eco_final.gds``
+     - ``build/r11/results/eco_final.gds``
    * - LEF abstract
      - ``build/flow/views/maltese_c2c.lef``
      - ``build/eco/views/maltese_c2c_1g06.lef``
+     - ``build/r11/views/maltese_c2c_1g06_r11.lef``
    * - Liberty
      - ``maltese_c2c_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``maltese_c2c_1g06_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``maltese_c2c_1g06_r11_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - Netlist
      - ``maltese_c2c.v``
      - ``maltese_c2c_1g06.v``
+     - ``maltese_c2c_1g06_r11.v``
    * - SPEF
      - ``maltese_c2c_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - ``maltese_c2c_1g06_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``maltese_c2c_1g06_r11_SS.spef``, ``_TT.spef``, ``_FF.spef``
    * - SDC
      - ``maltese_c2c_func.sdc``, ``maltese_c2c_shift.sdc``
      - ``maltese_c2c_1g06_func.sdc``, ``maltese_c2c_1g06_shift.sdc``
+     - ``maltese_c2c_1g06_r11_func.sdc``, ``maltese_c2c_1g06_r11_shift.sdc``
    * - Sign-off configuration
      - ``signoff/maltese_c2c.toml``
      - ``signoff/maltese_c2c_eco.toml``
+     - ``signoff/maltese_c2c_r11.toml``
    * - Timing figures
      - run record Base sign-off pass
      - run record 1.06 GHz ECO rounds
+     - run record Revision 1.1 rounds
 
-The views other than GDS lie in ``build/flow/views`` and ``build/eco/views``.
-The cell is ``maltese_c2c`` in every LEF, Liberty and netlist, so the two
-revisions can replace each other at the top. Only the Liberty library
-names tell them apart (``maltese_c2c_SS`` and ``maltese_c2c_1g06_SS``).
+Revision 1.1 changes nothing at the ports. Its pins, pin order, outline,
+power grid, clock tree, scan chains and registers are those of the 1.06
+GHz revision: the check is 1,884 added gates on existing registers, with
+no register added or removed, so the register map, the reset values and
+the scan chains are unchanged. What changes is the behaviour given in the
+Interface chapter: a RetryAck that comes after a response of its issue, or
+beside a same-tag CompData beat of a read in the same chunk, is dropped
+and counted in PROTOCOL_ERRORS instead of RETRY_ACKS, and no reissue
+follows it. Its timing model differs from the 1.06 GHz revision's only in
+internal delays, and it is signed off at 943 ps only.
+
+The views other than GDS lie in ``build/flow/views``, ``build/eco/views``
+and ``build/r11/views``. The cell is ``maltese_c2c`` in every LEF, Liberty
+and netlist, so the revisions can replace each other at the top. Only the
+Liberty library names tell them apart (``maltese_c2c_SS``,
+``maltese_c2c_1g06_SS`` and ``maltese_c2c_1g06_r11_SS``).
 
 The views are written from the routed database by ``flow/views.tcl``: the
 abstract, the netlist and the SDC of both modes in one session, and the
@@ -388,10 +415,17 @@ Open items
 * The sign-off DRC deck runs on 72 of the die's 360 windows, as the command
   samples them, and the markers in the 16 rules that stock blocks also
   break (68,203 on the base layout) are not judged.
-* A RetryAck that arrives after the DBIDResp or Comp of the same tag is
-  accepted as for a first issue and is not counted as a protocol error
-  (Specification, Grant pick and reissue). The RTL is frozen, so this
-  waits for a functional revision.
+* Release 1.0 (the base and the 1.06 GHz revision) lacks the late
+  RetryAck check. There a RetryAck after another response of the same
+  issue is taken while the entry is not complete, and an entry that then
+  completes is freed while still waiting on a credit, so a later
+  PCrdGrant reissues whatever request holds its tag by then (Interface,
+  Ordering and races). A chip that uses a release 1.0 database must keep
+  the far side from sending a RetryAck after any other response of the
+  same issue. Revision 1.1 drops such a RetryAck.
+* The bridge carries no spare cells. Any fix after tape-out therefore
+  needs new base layers as well as metal, because a functional ECO such
+  as revision 1.1's adds placed cells.
 * The timing models do not change when the clock ports lose their driving
   cell: the model writer leaves driving cells out, and its arcs are tables
   over the clock pin's transition. Your own clock slew therefore applies.

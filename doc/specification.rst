@@ -1268,6 +1268,17 @@ the RTL.
        function, but it keeps the entry's clock gate closed between
        allocations and so saves clock power.
 
+Revision 1.1 does not carry the first two changes. It is made on the
+routed database, and the sign-off equivalence check compares its netlist
+with the patched RTL register by register, on each register's next state.
+Each change alters the next state of registers only in states that cannot
+be reached, so the gates would have to build the new value there too, and
+that value is not at hand in the netlist. The ``head_class`` update would need the queue's second entry
+and its pop term, which synthesis merged into the update logic of the six
+flops, and the packer's term is shared with the marker's own paths into the
+transmit register. Both therefore wait for the next revision that is
+synthesized again from the RTL, where they cost nothing.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 

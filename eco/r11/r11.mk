@@ -111,3 +111,11 @@ r11-bench-release: $(R11_BENCH)
 r11-own-checks: r11-check-caps r11-equivalence r11-bench r11-bench-release
 	$(MAKE) own-checks CHECK_NETLIST=$(R11_RESULTS)/eco_final.v CHECKS=$(R11)/checks CHECK_RTL="$(R11_RTL)"
 	@echo "Revision 1.1 own checks: PASS"
+
+# Picture of the added cells over the 1.06 GHz revision's layout, for the README and the record
+.PHONY: r11-image
+r11-image: doc/images/r11_cells.png
+
+doc/images/r11_cells.png: $(R11_START_DEF) $(R11_RESULTS)/eco_final.def scripts/eco_image.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_image.py $(R11_START_DEF) $(R11_RESULTS)/eco_final.def $@

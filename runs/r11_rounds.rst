@@ -1,0 +1,176 @@
+Revision 1.1 rounds
+===================
+
+Revision 1.1 adds the late RetryAck check (Specification, Grant pick and reissue) to the routed
+database of the 1.06 GHz revision (``build/eco/results/eco_final.odb``) by functional ECO, and is
+timed with that revision's constraints at a core period of 943 ps. The reference is the patched
+RTL (``eco/r11/rtl.patch`` applied to a copy of ``rtl/``) through the frozen synthesis script
+with its settings unchanged (``build/r11/results/1_synth.v``). Each round is a script that make
+runs as a stage (``make r11-rounds``), and ``eco/finish.tcl`` then fills, checks and writes the
+final database (``make r11-final``). The figures below are from the rounds as committed at
+04b3c42, run in the working tree on the 1.06 GHz database of release 1.0.
+
+The patch changes the next state of two flags of each of the 160 tracker entries (``retried_r``
+and ``awaiting_r``) and the accept term of a RetryAck, which three registers take
+(``u_grant_pick.stage_retry``, ``retry_ack_event`` and ``rsp_error_event``). The RTL writes the
+term so that it reads registers only, with no new register, so the round gates the D pin of each
+of those registers with an AND of the old D net and the new term. The registers are found by the
+names that synthesis keeps, and the round fails if any is missing.
+
+Round 1: the check
+------------------
+
+``eco/r11/round_1.tcl`` adds 1,884 cells and changes 2,207 nets:
+
+- 16 taps on the tag bits of the receive register's two slots, with both polarities of the
+  response slot's tag for the select trees;
+- the same-tag compare of the data slot (8 XNOR, 3 AND4) and a BUFx12f with a buffer tree to the
+  160 entries;
+- per entry, ``responded`` (3 cells), ``~awaiting & read`` (AND3), the late term (AO22), its
+  gate with ``~retried`` (NAND2), the two AND2 at the flags' D pins, and a leaf of the responded
+  tree (NAND2);
+- two select trees of 159 cells each, which pick ``responded & ~awaiting`` and
+  ``~awaiting & read`` of the RetryAck's tag with alternating AOI22 and OAI22 levels;
+- the three AND3 and AO21 cells at the accept term's registers, and the select buffers.
+
+Every cell of the start is held in place while laypnr's edit session places the new cells in free
+sites and fillers next to their fan-in and routes the changed nets in detail
+(``tools/eco_hook.tcl``). The route left 2 gcell edges over the detailed router's share and no
+marker.
+
+.. list-table:: Round 1, flow timing on extracted parasitics (ps; TNS is 0 wherever the slack is positive)
+   :header-rows: 1
+
+   * - Scene
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - func, slow (SS)
+     - -10.7
+     - -28.4
+     - +24.3
+     - 0
+   * - func, fast (FF)
+     - +255.0
+     - 0
+     - +8.9
+     - 0
+   * - shift, slow (SS)
+     - +7,106.9
+     - 0
+     - +24.3
+     - 0
+   * - shift, fast (FF)
+     - +7,533.8
+     - 0
+     - +8.9
+     - 0
+
+Changed instances: 1,884 added, none resized, moved or removed. The netlist of the round was
+proved equal to the patched RTL (the equivalence job of ``make r11-equivalence`` run by hand on
+``round_1.odb``: EQUIVALENT). The round was not signed off, since its own timing missed setup.
+
+How the round came to this form
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round was run seven times in a scratch folder before it was committed. Each run took about a
+minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Form of the round
+     - Setup WNS
+     - Cause and fix
+   * - one select tree over the per-entry late term, same-tag term inside the leaves
+     - -438.0
+     - The same-tag compare (arrival 792 ps) went through the 8-level AO22 tree. The tree was
+       split into register-only trees with the same-tag term joined after them.
+   * - two AO22 trees, taps driving both polarities from the register's QN
+     - -62.5
+     - The tree levels cost 55 to 70 ps each, and the extra loads on the tag registers' QN slowed
+       their own paths (``rsp_pin[7]`` QN 165 ps). AOI22 and OAI22 levels replaced AO22.
+   * - the beat's DataID in each leaf
+     - -236.3
+     - The first review fix counted a same-chunk beat only where the read expected its DataID,
+       which brought the beat's DataID to 160 leaves through a buffer tree ahead of the trees.
+       The rule was narrowed to a read entry, whose fit needs no DataID.
+   * - low select through the high select's buffer tree
+     - -33.6
+     - The low select was inverted after the high select's tree. Each polarity now has its own
+       driver from a tap.
+   * - same-tag term driven straight by an AND4 into 11 buffers
+     - -46.0
+     - 47.8 fF at the AND4's output. A BUFx12f now drives the entries' buffer tree.
+   * - as committed, without holding the start's cells
+     - -10.0
+     - 111 cells of the start moved to make room, 16 registers among them. The committed round
+       holds every start cell, and the new cells take fillers only (-10.7 ps).
+
+The first form also failed in the sign-off command, not in the flow: each new cell and its output
+net had the same name, and Yosys refuses a cell named as a wire. The nets now end in ``_out``.
+
+Round 2: setup repair
+---------------------
+
+``eco/r11/round_2.tcl`` repairs setup on extracted parasitics with a margin of 10 ps and routes
+the repaired nets again (laypnr's ``repair_routed_timing -skip_hold``). It resized 25 cells, 21 of
+them by a threshold swap, and left no router marker.
+
+.. list-table:: Round 2, flow timing on extracted parasitics (ps)
+   :header-rows: 1
+
+   * - Scene
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - func, slow (SS)
+     - +11.0
+     - 0
+     - +24.3
+     - 0
+   * - func, fast (FF)
+     - +255.0
+     - 0
+     - +8.9
+     - 0
+   * - shift, slow (SS)
+     - +7,106.9
+     - 0
+     - +24.3
+     - 0
+   * - shift, fast (FF)
+     - +7,533.8
+     - 0
+     - +8.9
+     - 0
+
+The round's netlist was proved equal to the patched RTL as well (EQUIVALENT). Two earlier tries of
+this round failed in ways worth keeping:
+
+- With the hold pass of the same command and the base's 5 ps hold margin, the repair inserted
+  1,796 hold buffers and resized 1,074 cells, although hold was already +8.9 ps at the fast
+  corner. Round 2 now repairs setup only.
+- Without the flow's dont-use list, the repair chose ``xp`` cells that the flow never uses. Both
+  rounds now read it.
+
+Final database
+--------------
+
+``eco/finish.tcl`` on round 2 laid the fill again and found no router marker. Its timing equals
+round 2's. ``make r11-check-caps`` against the 1.06 GHz revision:
+
+.. code-block:: text
+
+   ECO caps: added 1884, resized or swapped 24, moved 0, removed 0
+   ECO caps: changed instances: PASS (1908 of 65908 = 2.89% of the base, at most 5.0%)
+   ECO caps: removed instances: PASS (0)
+   ECO caps: SLVT share: PASS (1538 of 67782 cells = 2.27%, at most 28.0%)
+   ECO caps: macro placement: PASS (0 macros moved)
+   ECO caps: power grid: PASS (special nets identical)
+
+``make r11-equivalence`` proved the final netlist equal to the patched RTL (EQUIVALENT, with
+``scan_en`` held at 0).
