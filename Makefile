@@ -191,25 +191,35 @@ include eco/r11/r11.mk
 # revision 1.1), the own checks of each, then the sign-off command on each configuration. At most two
 # runs go side by side, on 4 cores each, as two peak at about 43 GB: the base starts first, revision
 # 1.1 ten minutes behind it so that their records of figures are not written at once, and the 1.06
-# GHz revision once revision 1.1 has ended. make fails when any fails. The verdict is the
+# GHz revision as soon as either of the first two has ended. Each run's exit status goes to
+# build/signoff/NAME.status; make fails when any run fails or leaves no status. The verdict is the
 # command's; OPEN (misses on the pending list) still exits 0.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 4
 SIGNOFF_STAGGER_S := 600
+SIGNOFF_CONFIGS := maltese_c2c maltese_c2c_r11 maltese_c2c_eco
 .PHONY: signoff model
 signoff: gds views eco-gds eco-views eco-constraints r11-gds r11-views r11-constraints
 	$(MAKE) own-checks
 	$(MAKE) eco-own-checks
 	$(MAKE) r11-own-checks
 	@mkdir -p build/signoff
+	@rm -f $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).status)
 	@echo "Sign-off: three configurations, logs in build/signoff/maltese_c2c.log, maltese_c2c_r11.log and maltese_c2c_eco.log"
-	status=0; \
-	signoff run signoff/maltese_c2c.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/maltese_c2c.log 2>&1 & base=$$!; \
+	run() { signoff run signoff/$$1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/$$1.log 2>&1; \
+	  echo $$? > build/signoff/$$1.status; }; \
+	run maltese_c2c & \
 	sleep $(SIGNOFF_STAGGER_S); \
-	signoff run signoff/maltese_c2c_r11.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/maltese_c2c_r11.log 2>&1 || status=1; \
-	signoff run signoff/maltese_c2c_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/maltese_c2c_eco.log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	cat build/signoff/maltese_c2c.log build/signoff/maltese_c2c_r11.log build/signoff/maltese_c2c_eco.log; \
+	run maltese_c2c_r11 & \
+	wait -n; \
+	run maltese_c2c_eco; \
+	wait; \
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  cat build/signoff/$$config.log; \
+	  test "$$(cat build/signoff/$$config.status 2>/dev/null)" = 0 || \
+	    { echo "Sign-off: $$config ended with status $$(cat build/signoff/$$config.status 2>/dev/null || echo none)"; status=1; }; \
+	done; \
 	exit $$status
 
 # The two Murphi protocol models, outside CI
