@@ -172,3 +172,22 @@ size-classes:
 	@grep -q "^Classes: done" $(SIZE_OUTPUT)/SS.log && grep -q "^Classes: done" $(SIZE_OUTPUT)/TT.log || \
 	  { echo "Size classes: a run did not finish, see $(SIZE_OUTPUT)/*.log"; exit 1; }
 	@cat $(SIZE_OUTPUT)/classes_SS.txt $(SIZE_OUTPUT)/power_TT.txt $(SIZE_OUTPUT)/paths_SS.txt
+
+# Hold buffers by the scene and the kind of path they repair, on the sign-off run's parasitics
+.PHONY: hold-split
+HOLD_OUTPUT ?= build/sizing_hold
+HOLD_THREADS ?= 4
+
+# The layout is only read, as for the size classes.
+HOLD_INPUTS = $(RESULTS)/6_final.def $(SIGNOFF_RUN)/parasitics/SS.spef $(SIGNOFF_RUN)/parasitics/FF.spef
+
+hold-split:
+	@for file in $(HOLD_INPUTS); do test -f $$file || { echo "Hold split: FAIL, no $$file"; exit 1; }; done
+	@mkdir -p $(HOLD_OUTPUT)
+	set -o pipefail; HOLD_OUTPUT=$(abspath $(HOLD_OUTPUT)) HOLD_DEF=$(abspath $(RESULTS)/6_final.def) \
+	  HOLD_SPEF_SLOW=$(abspath $(SIGNOFF_RUN)/parasitics/SS.spef) HOLD_SPEF_FAST=$(abspath $(SIGNOFF_RUN)/parasitics/FF.spef) \
+	  HOLD_THREADS=$(HOLD_THREADS) openroad -no_init -exit scripts/hold_buffers.tcl 2>&1 | tee $(HOLD_OUTPUT)/hold.log \
+	  | grep --line-buffered -E "^Hold buffers:|^Error|ERROR"
+	@grep -q "^Hold buffers: done" $(HOLD_OUTPUT)/hold.log || \
+	  { echo "Hold split: the run did not finish, see $(HOLD_OUTPUT)/hold.log"; exit 1; }
+	@cat $(HOLD_OUTPUT)/summary.txt
