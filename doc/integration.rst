@@ -362,8 +362,13 @@ the scan chains are unchanged. What changes is the behaviour given in the
 Interface chapter: a RetryAck that comes after a response of its issue, or
 beside a same-tag CompData beat of a read in the same chunk, is dropped
 and counted in PROTOCOL_ERRORS instead of RETRY_ACKS, and no reissue
-follows it. Its timing model differs from the 1.06 GHz revision's only in
-internal delays, and it is signed off at 943 ps only.
+follows it. Its LEF is the 1.06 GHz revision's, byte for byte, and its
+timing model differs only in delays. Its functional SDC names another
+register's clock pin as the reference of the port budgets
+(``u_mesh_ingress.u_request_queue.g_entry[0].value[84]``, the one nearest
+the mean clock arrival in its own timing, against
+``u_reverse_map.remap_word[225]`` in the 1.06 GHz revision's); the budgets
+themselves are the same. It is signed off at 943 ps only.
 
 The views other than GDS lie in ``build/flow/views``, ``build/eco/views``
 and ``build/r11/views``. The cell is ``maltese_c2c`` in every LEF, Liberty
@@ -396,13 +401,15 @@ and names of the table above. The script itself reads the same settings
 from ``VIEWS_DB``, ``VIEWS_CONSTRAINTS``, ``VIEWS_DIR``, ``VIEWS_NAME`` and
 ``VIEW`` (``common``, ``SS``, ``TT`` or ``FF``).
 
-The base revision is signed off at 1.02 GHz with a setup slack of
-+56.3 ps and a hold slack of +5.8 ps, the worst over modes and corners, in
-the whole sign-off run of the run record Base sign-off pass. The ECO
-revision's timing figures, for each round and for its final database, are
-given only in the run record 1.06 GHz ECO rounds, and this chapter repeats none of
-them. The README states whether each revision is signed off, and lists
-any check that is still open with its figure and cause.
+All three databases are signed off, in the clean-checkout sign-off run of
+the run record Release 1.1 runs: the base at 1.02 GHz with a setup slack
+of +56.3 ps and a hold slack of +5.8 ps, the worst over modes and corners,
+and the 1.06 GHz revision and revision 1.1 at 943 ps. The timing figures
+of each ECO revision, for each round and for its final database, are
+given in its record of rounds (run records 1.06 GHz ECO rounds and
+Revision 1.1 rounds), and this chapter repeats only the margins below. The
+README states whether each revision is signed off, and lists any check
+that is still open with its figure and cause.
 
 Open items
 ----------
@@ -429,6 +436,7 @@ Open items
 * The timing models do not change when the clock ports lose their driving
   cell: the model writer leaves driving cells out, and its arcs are tables
   over the clock pin's transition. Your own clock slew therefore applies.
-* The revision's setup margin at the slow corner is 19.3 ps at 943 ps,
-  against 56.3 ps for the base at 980 ps (both from the sign-off's own
-  timing), and its hold margin is the base's 5.8 ps at the fast corner.
+* The 1.06 GHz revision's setup margin at the slow corner is 19.3 ps at
+  943 ps, against 56.3 ps for the base at 980 ps (both from the sign-off's
+  own timing), and its hold margin is the base's 5.8 ps at the fast
+  corner. Revision 1.1 keeps 17.1 ps of setup and 5.4 ps of hold margin.

@@ -8,7 +8,8 @@ RTL (``eco/r11/rtl.patch`` applied to a copy of ``rtl/``) through the frozen syn
 with its settings unchanged (``build/r11/results/1_synth.v``). Each round is a script that make
 runs as a stage (``make r11-rounds``), and ``eco/finish.tcl`` then fills, checks and writes the
 final database (``make r11-final``). The figures below are from the rounds as committed at
-04b3c42, run in the working tree on the 1.06 GHz database of release 1.0.
+04b3c42, run in the working tree on the 1.06 GHz database of release 1.0. The clean-checkout
+``make signoff`` of commit f22bbd4 ran the same rounds again and printed the same figures.
 
 The patch changes the next state of two flags of each of the 160 tracker entries (``retried_r``
 and ``awaiting_r``) and the accept term of a RetryAck, which three registers take
@@ -67,7 +68,9 @@ marker.
      - +8.9
      - 0
 
-Changed instances: 1,884 added, none resized, moved or removed. The netlist of the round was
+Changed instances: 1,884 added, none resized, moved or removed; SLVT 1,531 of 67,782 cells (2.26%),
+macros and grid identical to the start (``scripts/check_eco_caps.py`` on a DEF written from
+``round_1.odb`` in the clean-checkout build of f22bbd4). The netlist of the round was
 proved equal to the patched RTL (the equivalence job of ``make r11-equivalence`` run by hand on
 ``round_1.odb``: EQUIVALENT). The round was not signed off, since its own timing missed setup.
 
@@ -117,7 +120,9 @@ Round 2: setup repair
 
 ``eco/r11/round_2.tcl`` repairs setup on extracted parasitics with a margin of 10 ps and routes
 the repaired nets again (laypnr's ``repair_routed_timing -skip_hold``). It resized 25 cells, 21 of
-them by a threshold swap, and left no router marker.
+them by a threshold swap, swapped the inputs of 8 cells of the start, and left no router
+marker. One of the 25 resized cells is the round's own ``eco1_rsp_error_event`` (AO21x1 R to AO21x2
+L), so the caps count 24 resized cells of the start. SLVT: 1,538 of 67,782 cells (2.27%).
 
 .. list-table:: Round 2, flow timing on extracted parasitics (ps)
    :header-rows: 1
@@ -174,3 +179,128 @@ round 2's. ``make r11-check-caps`` against the 1.06 GHz revision:
 
 ``make r11-equivalence`` proved the final netlist equal to the patched RTL (EQUIVALENT, with
 ``scan_en`` held at 0).
+
+The caps script counts an instance as changed when its master or place changes, so a cell of the
+start that keeps both but has a pin on another net is not in its count. In the final DEF of the
+clean-checkout build of f22bbd4, 331 instances of the start have such a pin: the registers whose D
+pin round 1 gates, and the 8 cells whose inputs round 2 swapped. Counted as well, the changed
+instances are 2,239 of 65,908 (3.40%), still within the 5% of the specification. The script was not
+changed for this, since it is also the 1.06 GHz revision's own check of release 1.0.
+
+Bench cases on both RTLs
+------------------------
+
+The revision's bench cases stand in the runs ``errors`` (a RetryAck 6 cycles after each kind of
+response, and one with a credit of its type banked) and ``races`` (a RetryAck in the very next
+chunk after each kind of response, and a RetryAck beside a CompData beat of its tag in the same
+chunk). ``make r11-bench`` ran all 12 runs on the patched RTL and each passed, and
+``make r11-bench-release`` ran ``errors`` and ``races`` on the release 1.0 RTL, where both failed
+(run record Release 1.1 runs). A failing run stops at 30 errors, so the release 1.0 runs show the
+first cases only.
+
+Each case was therefore also run alone, by hand, on both RTLs, in the clean-checkout build of
+f22bbd4: a scratch copy of the patched bench took a plusarg that skips every revision 1.1 case but
+the one named, and the 27 cases of the two runs were run one at a time (54 simulations, 78 s). The
+copy was not committed.
+
+.. list-table:: Each case alone (release 1.0 RTL, then the patched RTL)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Release 1.0
+     - Revision 1.1
+   * - write, RetryAck 6 cycles after its DBIDResp, a credit of its type banked
+     - FAIL
+     - PASS
+   * - after a DBIDResp (write without and with Order), 6 cycles and next chunk: 4 cases
+     - FAIL each
+     - PASS each
+   * - after a Comp (write), 6 cycles and next chunk: 2 cases
+     - FAIL each
+     - PASS each
+   * - after a Comp (dataless request), 6 cycles and next chunk: 2 cases
+     - PASS each
+     - PASS each
+   * - after a CompDBIDResp (write without and with Order), 6 cycles and next chunk: 4 cases
+     - FAIL each
+     - PASS each
+   * - after the first CompData beat (two-beat read), 6 cycles and next chunk: 2 cases
+     - FAIL each
+     - PASS each
+   * - after the CompData, before the ReadReceipt (ordered read), 6 cycles and next chunk: 2 cases
+     - FAIL each
+     - PASS each
+   * - after the ReadReceipt (ordered two-beat read), 6 cycles and next chunk: 2 cases
+     - FAIL each
+     - PASS each
+   * - beside a CompData beat that the read takes (two-beat, single-beat, ordered, other half): 4 cases
+     - FAIL each
+     - PASS each
+   * - beside a CompData beat that is not taken (odd DataID, two writes, dataless): 4 cases
+     - PASS each
+     - PASS each
+
+21 cases fail on the release 1.0 RTL, at the ports: a reissue with no grant picked, a response
+past its 5-edge bound, or a transaction that never completes. The 6 that pass there pass by their
+nature. A dataless request is complete at its Comp, so its tag is free when the RetryAck comes,
+and release 1.0 already drops a RetryAck to a tag that holds no waiting first issue and counts it.
+In the four cases of the last row the RetryAck is a first issue's and must be taken; they check
+that the new check does not drop it.
+
+Sign-off
+--------
+
+Only the final database was signed off; the rounds were judged by the flow's timing above. In the
+clean-checkout ``make signoff`` of commit f22bbd4 (run record Release 1.1 runs), the rounds
+rebuilt with the same figures as above, and ``signoff/maltese_c2c_r11.toml`` ended SIGNOFF PASS at
+943 ps, 29 checks passed, ``frozen`` and the goals for period, setup and hold among them:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 348 s
+   setup/func/SS 0.017147 ns (at least 0), u_tracker.u_tags_in_use.group_count[6]$_DFF_P_/QN to u_tracker.u_tags_in_use.count[7]$_DFF_P_/D
+   hold/func/FF 0.005445 ns (at least 0), u_write_data_store.write_data[244]$_DFF_P_/QN to u_write_data_store.g_macro[3].u_ram.u_macro/wd_in[244]
+   SIGNOFF PASS maltese_c2c_r11: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Revision 1.1 by stage (ps; flow timing for the rounds, the sign-off command's for the final database)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, func SS
+     - Setup TNS
+     - Hold WNS, SS and FF
+     - Changed instances
+     - SLVT share
+     - Equivalence
+     - Sign-off
+   * - round 1
+     - -10.7
+     - -28.4
+     - +24.3, +8.9
+     - 1,884 added
+     - 2.26%
+     - EQUIVALENT
+     - not run (setup missed)
+   * - round 2
+     - +11.0
+     - 0
+     - +24.3, +8.9
+     - 1,884 added, 24 resized
+     - 2.27%
+     - EQUIVALENT
+     - not run (the final database is judged)
+   * - final
+     - +17.1 (sign-off)
+     - 0
+     - +22.6, +5.4 (sign-off)
+     - 1,884 added, 24 resized (2.89%)
+     - 2.27%
+     - EQUIVALENT (own proof and the sign-off's equiv check)
+     - SIGNOFF PASS
+
+OpenROAD's timer, run on the sign-off parasitics with the shift mode as written, reached only 62
+of the 6,011 hold sinks of the base's hold buffers, because no rising edge passes a clock gate
+whose enable is held at 1 (run record Placed cells by class, Hold buffers by scene and path). The
+flow's shift rows above most likely leave out the same registers; this was not checked in the
+flow itself. The sign-off command's figures cover both modes.
