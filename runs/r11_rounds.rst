@@ -299,8 +299,8 @@ rebuilt with the same figures as above, and ``signoff/maltese_c2c_r11.toml`` end
      - EQUIVALENT (own proof and the sign-off's equiv check)
      - SIGNOFF PASS
 
-OpenROAD's timer, run on the sign-off parasitics with the shift mode as written, reached only 62
-of the 6,011 hold sinks of the base's hold buffers, because no rising edge passes a clock gate
-whose enable is held at 1 (run record Placed cells by class, Hold buffers by scene and path). The
-flow's shift rows above most likely leave out the same registers; this was not checked in the
-flow itself. The sign-off command's figures cover both modes.
+The flow's shift rows cover the registers behind the clock gates. The place-and-route tool's
+timer, which gives them, reached all 6,011 hold sinks of the base's hold buffers in the shift mode
+as written, where OpenROAD's timer reached only 62 (run record Placed cells by class, Hold buffers
+by scene and path). The scan flop's SI and D hold checks have the same hold time in both modes, so
+the flow's hold figures of the two modes are alike.

@@ -496,10 +496,15 @@ Not checked
   behind two or more may need some of them.
 - The timing is OpenROAD's, on the sign-off run's parasitics. The router's own timer, which
   placed the buffers, gives +8.9 ps at FF on its own extraction, against +5.8 ps here.
-- The change to the shift mode's case analysis is this script's own. ``constraints/shift.sdc`` is
-  unchanged. The flow's own timing of the shift mode has the same gap: the shift rows of the ECO
-  round records (+8.9 ps of hold at FF) time only the registers outside clock gates. In this run
-  the shift mode as written gave +8.9 ps at FF and the adjusted one +5.8 ps. The sign-off command
-  times the registers behind the gates in its own way, which this record did not examine.
+- The change to the shift mode's case analysis is this script's own, for OpenROAD's timer.
+  ``constraints/shift.sdc`` is unchanged. The place-and-route tool's timer does not need it: the
+  same script, run under that tool on the same inputs, timed all 6,011 sinks in the shift mode as
+  written, so the flow's shift-mode timing covers the registers behind clock gates. The sign-off
+  command's own handling of the gates was not examined.
+- The split was not taken from the place-and-route tool for two reasons, both seen in that run
+  (4 threads, on the inputs above). Its timing as built gave a hold slack of +6.3 ps at FF and
+  +22.5 ps at SS, against the sign-off's +5.8 and +22.6, which OpenROAD's timer gives exactly. And
+  it did not get past the step that takes the 8,201 buffers' delay out (32,804 annotations): it
+  was stopped after 31 minutes there, where OpenROAD took under two.
 - The SRAMs have a typical-only Liberty, so the register to macro figures are estimates.
-- Only the base layout was analyzed. No sign-off was run.
+- Only the base layout was analyzed.
