@@ -144,6 +144,61 @@ after synthesis).
      - 0
      - 10,541 (cells only)
 
+   * - `r11_rounds`_, round 1
+     - revision 1.1: the late RetryAck check, 1,884 cells on the 1.06 GHz database
+     - round_1
+     - -10.7
+     - -28.4
+     - +8.9
+     - 2 edges
+     - 0 markers
+     - 18,780
+   * - `r11_rounds`_, round 2
+     - setup repair on extracted parasitics, 25 cells resized
+     - round_2
+     - +11.0
+     - 0
+     - +8.9
+     - not run
+     - 0 markers
+     - 18,780
+   * - `signoff_release_1_1`_, base
+     - clean checkout of f22bbd4, whole sign-off, SIGNOFF PASS
+     - 6_final
+     - +56.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - not run
+     - 0
+     - 10,541 (cells only)
+   * - `signoff_release_1_1`_, 1.06 GHz
+     - clean checkout of f22bbd4, whole sign-off at 943 ps, SIGNOFF PASS
+     - eco_final
+     - +19.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - not run
+     - 0
+     - 10,541 (cells only)
+   * - `signoff_release_1_1`_, revision 1.1
+     - clean checkout of f22bbd4, whole sign-off at 943 ps, SIGNOFF PASS
+     - r11 eco_final
+     - +17.1 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - not run
+     - 0
+     - 10,745 (cells only)
+   * - `signoff_release_1_1`_, release bars
+     - ``signoff run --release`` on revision 1.1, SIGNOFF PASS
+     - r11 eco_final
+     - +17.1 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - not run
+     - 0
+     - 10,745 (cells only)
+
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
 .. _route_markers: route_markers.rst
@@ -152,3 +207,5 @@ after synthesis).
 .. _signoff_base_pass: signoff_base_pass.rst
 .. _eco_rounds: eco_rounds.rst
 .. _signoff_release: signoff_release.rst
+.. _r11_rounds: r11_rounds.rst
+.. _signoff_release_1_1: signoff_release_1_1.rst
