@@ -16,6 +16,10 @@ export REPORTS_DIR := $(abspath $(REPORTS))
 RTL := $(sort $(wildcard rtl/*.v))
 SETTINGS := $(addprefix flow/settings/,platform.tcl floorplan.tcl pdn.tcl place.tcl)
 
+# make with no target builds all three databases to GDS and hand-off views (the base, the 1.06 GHz
+# revision and revision 1.1); make signoff adds the own checks and the sign-off command.
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include scripts/checks.mk
 
@@ -198,7 +202,10 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 4
 SIGNOFF_STAGGER_S := 600
 SIGNOFF_CONFIGS := maltese_c2c maltese_c2c_r11 maltese_c2c_eco
-.PHONY: signoff model
+.PHONY: all signoff model
+all: gds views eco-gds eco-views r11-gds r11-views
+	@echo "Built: the base, the 1.06 GHz revision and revision 1.1, each to GDS and views"
+
 signoff: gds views eco-gds eco-views eco-constraints r11-gds r11-views r11-constraints
 	$(MAKE) own-checks
 	$(MAKE) eco-own-checks
@@ -224,4 +231,4 @@ signoff: gds views eco-gds eco-views eco-constraints r11-gds r11-views r11-const
 
 # The two Murphi protocol models, outside CI
 model:
-	$(MAKE) -C model
+	$(MAKE) -C model -j 2

@@ -16,12 +16,13 @@ threads. Every generated file goes to ``build/model/``.
 
 .. code-block:: sh
 
-   make -C model          # both models, fails if either finds an error
+   make model             # both models at once, fails if either finds an error
    make -C model broken   # every fault switch, fails if one is not caught
 
-``make -C model`` prints each model's state count and run time and ends
-with ``PASS`` or ``FAIL`` for each. A model that runs past 300 s fails. The
-models are not part of CI.
+``make model`` runs ``make -C model -j 2``, so the two models check side
+by side on two threads each. It prints each model's state count and run
+time and ends with ``PASS`` or ``FAIL`` for each. A model that runs past
+300 s fails. The models are not part of CI.
 
 Message model
 -------------
@@ -124,8 +125,10 @@ these later checks have not been seen to fail on them.
 Results
 -------
 
-Both models pass. The figures below were measured with ``make -C model``
-on two threads.
+Both models pass. The figures below were measured with ``make model`` at
+commit b43a67c, the two models side by side on two threads each; the whole
+target took 2 minutes 39 seconds with compiling. Run one after the other,
+as ``make -C model`` does, they take about 5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -137,11 +140,11 @@ on two threads.
    * - messages
      - 2,267,409
      - 8,389,284
-     - 159 s
+     - 141 s
    * - tracker_pipeline
      - 374,379
      - 4,558,728
-     - 204 s
+     - 155 s
 
 The pipeline model fires each distinct clock edge once, because a credit
 type is chosen only in the rules that use it. With ``LATE_RETRY_CHECK``

@@ -153,6 +153,11 @@ above. Every file is byte for byte the same (first 16 hex digits of SHA-256):
 
 So release 1.0 rebuilds unchanged from f22bbd4 as well, and its two configurations still pass.
 
+Later, ``make`` with no target (which builds all three databases to GDS and views) ran in an empty
+build folder of the work tree that adds that default target to f22bbd4, in 8 minutes. Its three
+GDS files and revision 1.1's DEF and netlist equal the ones above byte for byte (revision 1.1's
+GDS b668ea6cf5fc4943, DEF d32ea7ceca62ef99, netlist 8a655bec956921b7).
+
 Release bars
 ------------
 
