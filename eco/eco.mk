@@ -75,13 +75,18 @@ eco-check-caps-fails:
 	@for check in "changed instances" "removed instances" "SLVT share" "macro placement" "power grid"; do \
 	  grep -q "^ECO caps: $$check: FAIL" $(ECO_LOGS)/caps_fails.log || \
 	    { echo "ECO caps missed the fault in $$check"; exit 1; }; done
-	@echo "ECO caps failed on every fault, as it should"
+	@if python3 scripts/check_eco_caps.py --allow-removed tests/cases/eco_caps_base.def tests/cases/eco_caps_bad.def \
+	    > $(ECO_LOGS)/caps_fails_removed.log; then \
+	  cat $(ECO_LOGS)/caps_fails_removed.log; echo "ECO caps with removals allowed passed a layout with faults"; exit 1; fi
+	@grep -q "^ECO caps: removed instances: counted in the changed share ([1-9]" $(ECO_LOGS)/caps_fails_removed.log || \
+	  { echo "ECO caps with removals allowed did not count the removed instances"; exit 1; }
+	@echo "ECO caps failed on every fault, as it should, and counted removals where they are allowed"
 
 # The revision's netlist proved equal to the RTL, as the base's placed netlist is
-ECO_EQCHECK_DIR = $(realpath $(ECO))/eqcheck
+ECO_PROOF_DIR = $(realpath $(ECO))/equivalence
 eco-equivalence: $(ECO_RESULTS)/eco_final.odb
 	@mkdir -p $(ECO_LOGS)
-	$(call equivalence_check,$(ECO_RESULTS)/eco_final.odb,$(ECO_EQCHECK_DIR),$(ECO_LOGS))
+	$(call equivalence_check,$(ECO_RESULTS)/eco_final.odb,$(ECO_PROOF_DIR),$(ECO_LOGS))
 
 # Hand-off views of the revision, by the base's recipe
 $(eval $(call views_rules,eco-views,$(ECO_RESULTS)/eco_final.odb,$(ECO_CONSTRAINTS),$(ECO)/views,maltese_c2c_1g06,$(ECO_RESULTS)/eco_final.gds,$(ECO_LOGS)))

@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--macros", default="fakeram7_64x256,fakeregfile_128x64")
     parser.add_argument("--max-changed-pct", type=float, default=5.0)
     parser.add_argument("--max-slvt-pct", type=float, default=28.0)
+    parser.add_argument("--allow-removed", action="store_true",
+                        help="a functional change: removed instances count in the changed share instead of failing")
     args = parser.parse_args()
     macros = set(args.macros.split(","))
 
@@ -87,7 +89,7 @@ def main():
             resized.append(name)
         elif base_place != eco_place:
             moved.append(name)
-    changed = len(added) + len(resized) + len(moved)
+    changed = len(added) + len(resized) + len(moved) + (len(removed) if args.allow_removed else 0)
     logical = [name for name, value in base_cells.items() if not value[0].startswith("TAPCELL")]
     share = 100.0 * changed / len(logical)
 
@@ -116,8 +118,11 @@ def main():
 
     verdict("changed instances", share <= args.max_changed_pct,
             f"{changed} of {len(logical)} = {share:.2f}% of the base, at most {args.max_changed_pct}%")
-    verdict("removed instances", not removed,
-            f"{len(removed)}" + (f", first {removed[0]}" if removed else ""))
+    if args.allow_removed:
+        print(f"ECO caps: removed instances: counted in the changed share ({len(removed)})")
+    else:
+        verdict("removed instances", not removed,
+                f"{len(removed)}" + (f", first {removed[0]}" if removed else ""))
     verdict("SLVT share", slvt <= args.max_slvt_pct,
             f"{flavours.get('SL', 0)} of {cells} cells = {slvt:.2f}%, at most {args.max_slvt_pct}%")
     verdict("macro placement", not macro_moves,

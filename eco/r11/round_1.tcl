@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] .. load.tcl]
 source $::env(ECO_HOOK)
+source [file join [file dirname [file normalize [info script]]] edits.tcl]
 load_eco $::env(ECO_START)
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -10,26 +11,6 @@ set entries 160
 set tag_bits 8
 set eco_cells {}
 set eco_nets {}
-
-# Find a register of the netlist by the name that synthesis kept, and fail if it is gone
-proc register {name} {
-  set escaped [string map {[ \\[ ] \\]} $name]
-  foreach suffix {$_DFFE_PP_ $_DFF_P_ $_SDFF_PP0_ $_SDFFE_PP0P_} {
-    set inst [$::block findInst $escaped$suffix]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  error "register $name not found in the netlist"
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "[$inst getName]/$pin is not connected"
-  }
-  return $net
-}
 
 # Add a cell that drives a new net from the given nets, placed at the middle of its inputs' drivers
 proc add_gate {master name inputs} {
@@ -60,19 +41,6 @@ proc add_gate {master name inputs} {
   lappend ::eco_cells $cell
   lappend ::eco_nets $out
   return $out
-}
-
-# Move a register's D pin onto a new net, and hand back the net it left
-proc take_d {inst} {
-  set iterm [$inst findITerm D]
-  set old [$iterm getNet]
-  $iterm disconnect
-  lappend ::eco_nets $old
-  return $old
-}
-
-proc give_d {inst net} {
-  [$inst findITerm D] connect $net
 }
 
 # Split the loads of a net into groups of at most max_fanout by halving the longer side, and drive
@@ -147,13 +115,7 @@ proc split_loads {loads max_fanout} {
 }
 
 # Hold every cell of the start where it is, so that the new cells take free sites and fillers only
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match FILLER* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
+set held [hold_placed]
 
 # Open the edit session of the router before the netlist changes
 eco_open_edits
@@ -281,16 +243,5 @@ for {set bit 0} {$bit < $tag_bits} {incr bit} {
 }
 puts "Round $round: [llength $eco_cells] cells added, [llength [lsort -unique $eco_nets]] nets changed"
 
-# Supplies of the new cells, then legal places next to their fan-in and routes for the changed nets
-global_connect
-eco_place_and_route $reports/round_${round}_route.txt
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Keep the database before extraction, then time it on extracted parasitics
-write_db $results/round_$round.odb
-extract_parasitics -for_timing -ext_model_file $rc_rules
-report_eco round_$round "Revision 1.1, round $round, extracted parasitics"
-report_design_area >> $reports/round_${round}_summary.txt
+# Legal places and routes for the edits, then the database and its timing
+finish_edit_round $held

@@ -52,3 +52,33 @@
        assign comp_open[n] = open & ~read & ~done_r;
        assign comp_dbid_open[n] = open & write_r & ~done_r & ~released_r;
        assign dbid_open[n] = open & write_r & ~released_r;
+--- a/rtl/c2c_mesh_ingress.v
++++ b/rtl/c2c_mesh_ingress.v
+@@ -201,7 +201,9 @@
+     else if (req_push && ((queue_count == 4'd0) || ((queue_count == 4'd1) && queue_pop))) begin
+       head_class <= push_class;
+     end
+-    else if (queue_pop && (queue_count > 4'd1)) begin
++    else if (queue_pop) begin
++      // Without a push, a pop of the last entry loads a class that no use
++      // reads, since head_valid is then low.
+       head_class <= second[133:128];
+     end
+   end
+--- a/rtl/c2c_packer.v
++++ b/rtl/c2c_packer.v
+@@ -177,9 +177,11 @@
+   wire         skid_clk;
+ 
+   // A reissue takes the request slot ahead of a first issue. The link reset
+-  // marker goes first after a reset and leaves the slot's fields zero.
+-  assign take_reissue = reissue_pending & ~marker_pending;
+-  assign take_issue = issue_ready & ~reissue_pending & ~marker_pending;
++  // marker goes first after a reset and leaves the slot's fields zero: both
++  // queues are empty while it is pending, so the take terms need no marker
++  // term (Mutants without an effect at the ports, in the specification).
++  assign take_reissue = reissue_pending;
++  assign take_issue = issue_ready & ~reissue_pending;
+   assign chunk_request = ({113{take_reissue}} & reissue_head) | ({113{take_issue}} & issue_head);
+   assign chunk_valid = marker_pending | reissue_pending | issue_ready | data_pending;
+   assign chunk_fire = chunk_valid & ~skid_valid;
