@@ -34,7 +34,7 @@ Round 1: the check
   ``~awaiting & read`` of the RetryAck's tag with alternating AOI22 and OAI22 levels;
 - the three AND3 and AO21 cells at the accept term's registers, and the select buffers.
 
-Every cell of the start is held in place while laypnr's edit session places the new cells in free
+Every cell of the start is held in place while the router's edit session places the new cells in free
 sites and fillers next to their fan-in and routes the changed nets in detail
 (``tools/eco_hook.tcl``). The route left 2 gcell edges over the detailed router's share and no
 marker.
@@ -119,7 +119,8 @@ Round 2: setup repair
 ---------------------
 
 ``eco/r11/round_2.tcl`` repairs setup on extracted parasitics with a margin of 10 ps and routes
-the repaired nets again (laypnr's ``repair_routed_timing -skip_hold``). It resized 25 cells, 21 of
+the repaired nets again (the router's own repair of a routed database, with hold left out;
+``tools/eco_hook.tcl``). It resized 25 cells, 21 of
 them by a threshold swap, swapped the inputs of 8 cells of the start, and left no router
 marker. One of the 25 resized cells is the round's own ``eco1_rsp_error_event`` (AO21x1 R to AO21x2
 L), so the caps count 24 resized cells of the start. SLVT: 1,538 of 67,782 cells (2.27%).

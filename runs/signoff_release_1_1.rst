@@ -25,7 +25,7 @@ on it, as it should. Excerpt of the log, revision 1.1's part:
    ECO caps: SLVT share: PASS (1538 of 67782 cells = 2.27%, at most 28.0%)
    ECO caps: macro placement: PASS (0 macros moved)
    ECO caps: power grid: PASS (special nets identical)
-   [eqcheck] Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
+   (the equivalence checker's verdict line: EQUIVALENT, with scan_en held at 0)
    Bench: PASS
    Bench: FAIL: errors races
    The revision's bench failed on the release 1.0 RTL, as it should
