@@ -356,9 +356,12 @@ databases, GDS, SPEF, netlists, LEF, Liberty and SDC all lie under
 
 Revision 1.1 changes nothing at the ports. Its pins, pin order, outline,
 power grid, clock tree, scan chains and registers are those of the 1.06
-GHz revision: the check is 1,884 added gates on existing registers, with
+GHz revision: the check is 1,884 added gates on existing registers, and
+the removal of two pieces of logic without function (Specification,
+Mutants without an effect at the ports) adds 47 gates and removes 50, with
 no register added or removed, so the register map, the reset values and
-the scan chains are unchanged. What changes is the behaviour given in the
+the scan chains are unchanged. The removal changes no value at a port or
+in a register in any reachable state. What changes is the behaviour given in the
 Interface chapter: a RetryAck that comes after a response of its issue, or
 beside a same-tag CompData beat of a read in the same chunk, is dropped
 and counted in PROTOCOL_ERRORS instead of RETRY_ACKS, and no reissue

@@ -1247,8 +1247,7 @@ and the own-response push) is gated by ``head_valid``. The next push finds
 the count at 0 and loads ``head_class`` from the pushed flit in both forms,
 so the class is the same whenever the queue holds a request.
 
-The table lists the resulting changes for the next functional revision of
-the RTL.
+The table lists the resulting changes, which revision 1.1 makes.
 
 .. list-table::
    :header-rows: 1
@@ -1268,16 +1267,34 @@ the RTL.
        function, but it keeps the entry's clock gate closed between
        allocations and so saves clock power.
 
-Revision 1.1 does not carry the first two changes. It is made on the
-routed database, and the sign-off equivalence check compares its netlist
-with the patched RTL register by register, on each register's next state.
-Each change alters the next state of registers only in states that cannot
-be reached, so the gates would have to build the new value there too, and
-that value is not at hand in the netlist. The ``head_class`` update would need the queue's second entry
-and its pop term, which synthesis merged into the update logic of the six
-flops, and the packer's term is shared with the marker's own paths into the
-transmit register. Both therefore wait for the next revision that is
-synthesized again from the RTL, where they cost nothing.
+Revision 1.1 carries the first two changes; the third needs none. Revision
+1.1 is made on the routed database, and the sign-off equivalence check
+compares its netlist with the patched RTL register by register, on each
+register's next state. Both changes alter that next state only in states
+that cannot be reached, so the netlist has to build the new value there
+too. Its third round (run record Revision 1.1 rounds, Round 3) does so:
+
+- In ``c2c_packer`` synthesis built ``take_reissue``, its pop term and the
+  complement of ``take_issue`` each in one gate that reads the marker
+  register. Each of those three gate pins moves from the marker to
+  ``reissue_pending``, an input that the gate already has, which removes the
+  term. The 113 bits of each of the transmit and skid request registers,
+  the two queues' pointers and counts, and the reserve counters and space
+  flags that read those counts (in the packer and in the REQ ingress)
+  follow without a further change.
+- In ``c2c_mesh_ingress`` the next state of the six ``head_class``
+  registers needs the queue's second entry at a pop of the last entry,
+  which synthesis had merged into the registers' update logic. Their whole
+  fan-in cones are taken from the reference netlist (the patched RTL
+  through the frozen synthesis script): each net of a cone that the routed
+  database already has, found by simulating both netlists on the same
+  random patterns, is taken from the database, and the other gates, 47, are
+  copied. The 50 gates of the old cones that then drive nothing are
+  removed.
+
+With the two changes the packer's and the REQ ingress's mutants above no
+longer exist in revision 1.1's RTL; the response table's still does, and
+still survives wherever the mutant check draws it.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -163,18 +163,101 @@ this round failed in ways worth keeping:
 - Without the flow's dont-use list, the repair chose ``xp`` cells that the flow never uses. Both
   rounds now read it.
 
+Round 3: logic without function
+-------------------------------
+
+The specification lists, under Mutants without an effect at the ports, two changes of logic
+that has no function, promised for the next functional revision: the marker term of the packer's
+``take_reissue`` and ``take_issue``, and the compare of ``queue_count`` with 1 in the ``head_class``
+update of the REQ ingress. ``eco/r11/rtl.patch`` now makes both, and ``eco/r11/round_3.tcl`` builds
+them on round 2's database. The patched RTL's reference netlist changes with them (51,063 cells
+against 51,050).
+
+Before the round, a random-pattern compare of round 2's netlist with the new reference
+(``eco/r11/cone_patch.py --compare``: every register D pin and clock-gate enable, 4,096 patterns,
+scan enable at 0) found 250 of 15,934 points differing: the 113 bits of each of
+``transmit_request`` and ``skid_request``, the counts and read pointers of both packer queues,
+``reissue_reserved``, ``reissue_ready``, ``issue_reserved`` and ``issue_space`` of the REQ
+ingress, and the six ``head_class`` registers.
+
+- Packer. The marker register's QN and its inverter reach three gates of those cones: an AND2
+  (``take_reissue``), an AND3 (its pop, with ``~skid_valid``) and an OR3 (``~take_issue``). The
+  round finds them by query from the marker and the reissue queue's count registers, fails unless
+  each is found exactly once, and moves each gate's marker pin to ``reissue_pending``, which the
+  gate already reads. No cell is added or removed.
+- REQ ingress. The new ``head_class`` value at a pop of the last entry is the queue's second
+  entry, which the old cones did not compute apart from the push data. ``eco/r11/cone_patch.py``
+  simulates round 2's netlist and the reference on the same patterns, walks the reference's cones
+  of the six D pins, and takes every net whose pattern word the start already has (words with
+  fewer than 64 ones or zeros of 4,096 are never matched); it copies the rest. The result,
+  ``eco/r11/round_3_cone.tcl``, is committed with its generator, and ``make r11-cone-check``
+  writes it again and compares: 47 cells, all RVT. The round adds them next to their fan-in,
+  moves the six D pins, and removes the 50 gates of the old cones that then drive nothing (one
+  of them SLVT).
+
+The router placed the 47 cells in free sites with every start cell held, and routed the changed
+nets: no overflow, no violation, no marker after its marker repair
+(``build/r11/reports/round_3_route.txt``).
+
+.. list-table:: Round 3, flow timing on extracted parasitics (ps)
+   :header-rows: 1
+
+   * - Scene
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - func, slow (SS)
+     - +11.0
+     - 0
+     - +24.3
+     - 0
+   * - func, fast (FF)
+     - +255.0
+     - 0
+     - +8.9
+     - 0
+   * - shift, slow (SS)
+     - +7,075.1
+     - 0
+     - +24.3
+     - 0
+   * - shift, fast (FF)
+     - +7,515.1
+     - 0
+     - +8.9
+     - 0
+
+After the round the random-pattern compare finds 0 of 15,934 points differing, and the
+equivalence proof of the final database, whose netlist is round 3's with fill, is EQUIVALENT.
+SLVT: 1,537 of 67,779 cells (2.27%). No setup repair round followed, since the func SS slack is
+round 2's.
+
+Two things failed on the way and were fixed before the round was committed:
+
+- The generator's first form numbered a copied cell by the count of nets mapped so far, so two
+  cells could take one name; the compare of the patched scratch netlist then never ended, on the
+  loop that the shared names made. Cells are now numbered by the count of cells allocated.
+- The caps script failed the final database on its 50 removed instances, a rule written for the
+  1.06 GHz revision, which may only add, resize and move. For revision 1.1 it now counts removed
+  instances in the changed share (``--allow-removed``), and its failing case runs with the option
+  too.
+
+Rounds 1 and 2 now take their shared procedures from ``eco/r11/edits.tcl``; run again after that
+change, both wrote byte-identical databases.
+
 Final database
 --------------
 
-``eco/finish.tcl`` on round 2 laid the fill again and found no router marker. Its timing equals
-round 2's. ``make r11-check-caps`` against the 1.06 GHz revision:
+``eco/finish.tcl`` on round 3 laid the fill again and found no router marker. Its timing equals
+round 3's. ``make r11-check-caps`` against the 1.06 GHz revision:
 
 .. code-block:: text
 
-   ECO caps: added 1884, resized or swapped 24, moved 0, removed 0
-   ECO caps: changed instances: PASS (1908 of 65908 = 2.89% of the base, at most 5.0%)
-   ECO caps: removed instances: PASS (0)
-   ECO caps: SLVT share: PASS (1538 of 67782 cells = 2.27%, at most 28.0%)
+   ECO caps: added 1931, resized or swapped 24, moved 0, removed 50
+   ECO caps: changed instances: PASS (2005 of 65908 = 3.04% of the base, at most 5.0%)
+   ECO caps: removed instances: counted in the changed share (50)
+   ECO caps: SLVT share: PASS (1537 of 67779 cells = 2.27%, at most 28.0%)
    ECO caps: macro placement: PASS (0 macros moved)
    ECO caps: power grid: PASS (special nets identical)
 
@@ -182,11 +265,15 @@ round 2's. ``make r11-check-caps`` against the 1.06 GHz revision:
 ``scan_en`` held at 0).
 
 The caps script counts an instance as changed when its master or place changes, so a cell of the
-start that keeps both but has a pin on another net is not in its count. In the final DEF of the
-clean-checkout build of f22bbd4, 331 instances of the start have such a pin: the registers whose D
-pin round 1 gates, and the 8 cells whose inputs round 2 swapped. Counted as well, the changed
-instances are 2,239 of 65,908 (3.40%), still within the 5% of the specification. The script was not
-changed for this, since it is also the 1.06 GHz revision's own check of release 1.0.
+start that keeps both but has a pin on another net is not in its count. Before round 3 (the
+clean-checkout build of f22bbd4) 331 instances of the start had such a pin: the registers whose D
+pin round 1 gates, and the 8 cells whose inputs round 2 swapped; the changed instances counted
+with them were 2,239 of 65,908 (3.40%). Round 3 adds 9: the three packer gates whose pin it moves
+and the six ``head_class`` registers. With the 340 such instances of the final netlist (its
+instances compared pin by pin with the 1.06 GHz revision's netlist in the working tree at
+124ab79), the changed instances are 2,345 of 65,908 (3.56%), still within the 5% of the
+specification. The script was not changed for this, since it is also the 1.06 GHz revision's own
+check of release 1.0.
 
 Bench cases on both RTLs
 ------------------------
