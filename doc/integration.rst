@@ -368,7 +368,7 @@ and counted in PROTOCOL_ERRORS instead of RETRY_ACKS, and no reissue
 follows it. Its LEF is the 1.06 GHz revision's, byte for byte, and its
 timing model differs only in delays. Its functional SDC names another
 register's clock pin as the reference of the port budgets
-(``u_mesh_ingress.u_request_queue.g_entry[0].value[84]``, the one nearest
+(``u_response_table.g_entry[89].value[10]``, the one nearest
 the mean clock arrival in its own timing, against
 ``u_reverse_map.remap_word[225]`` in the 1.06 GHz revision's); the budgets
 themselves are the same. It is signed off at 943 ps only.

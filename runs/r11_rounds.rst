@@ -7,9 +7,10 @@ timed with that revision's constraints at a core period of 943 ps. The reference
 RTL (``eco/r11/rtl.patch`` applied to a copy of ``rtl/``) through the frozen synthesis script
 with its settings unchanged (``build/r11/results/1_synth.v``). Each round is a script that make
 runs as a stage (``make r11-rounds``), and ``eco/finish.tcl`` then fills, checks and writes the
-final database (``make r11-final``). The figures below are from the rounds as committed at
-04b3c42, run in the working tree on the 1.06 GHz database of release 1.0. The clean-checkout
-``make signoff`` of commit f22bbd4 ran the same rounds again and printed the same figures.
+final database (``make r11-final``). The figures of rounds 1 and 2 are from the rounds as
+committed at 04b3c42, and round 3's from 124ab79, each run in the working tree on the 1.06 GHz
+database of release 1.0. The clean-checkout ``make signoff`` of commit f22bbd4 ran rounds 1 and 2
+again, and that of 984e20f all three, and each printed the same figures.
 
 The patch changes the next state of two flags of each of the 160 tracker entries (``retried_r``
 and ``awaiting_r``) and the accept term of a RetryAck, which three registers take
@@ -170,8 +171,8 @@ The specification lists, under Mutants without an effect at the ports, two chang
 that has no function, promised for the next functional revision: the marker term of the packer's
 ``take_reissue`` and ``take_issue``, and the compare of ``queue_count`` with 1 in the ``head_class``
 update of the REQ ingress. ``eco/r11/rtl.patch`` now makes both, and ``eco/r11/round_3.tcl`` builds
-them on round 2's database. The patched RTL's reference netlist changes with them (51,063 cells
-against 51,050).
+them on round 2's database. The patched RTL's reference netlist changes with them (51,053
+synthesized cells by the sign-off's count, against 51,040).
 
 Before the round, a random-pattern compare of round 2's netlist with the new reference
 (``eco/r11/cone_patch.py --compare``: every register D pin and clock-gate enable, 4,096 patterns,
@@ -340,16 +341,21 @@ Sign-off
 --------
 
 Only the final database was signed off; the rounds were judged by the flow's timing above. In the
-clean-checkout ``make signoff`` of commit f22bbd4 (run record Release 1.1 runs), the rounds
+clean-checkout ``make signoff`` of commit 984e20f (run record Release 1.1 runs), the rounds
 rebuilt with the same figures as above, and ``signoff/maltese_c2c_r11.toml`` ended SIGNOFF PASS at
-943 ps, 29 checks passed, ``frozen`` and the goals for period, setup and hold among them:
+943 ps, 29 checks passed, ``frozen``, ``equiv`` and the goals for period, setup and hold among
+them:
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 348 s
-   setup/func/SS 0.017147 ns (at least 0), u_tracker.u_tags_in_use.group_count[6]$_DFF_P_/QN to u_tracker.u_tags_in_use.count[7]$_DFF_P_/D
-   hold/func/FF 0.005445 ns (at least 0), u_write_data_store.write_data[244]$_DFF_P_/QN to u_write_data_store.g_macro[3].u_ram.u_macro/wd_in[244]
+   PASS  frozen       5 of 5 items passed, 284 s
+   PASS  equiv        6 of 6 items passed, 372 s
+   setup/func/SS 0.01712 ns (at least 0), u_tracker.u_tags_in_use.group_count[6]$_DFF_P_/QN to u_tracker.u_tags_in_use.count[7]$_DFF_P_/D
+   hold/func/FF 0.005447 ns (at least 0), u_write_data_store.write_data[244]$_DFF_P_/QN to u_write_data_store.g_macro[3].u_ram.u_macro/wd_in[244]
    SIGNOFF PASS maltese_c2c_r11: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The earlier clean-checkout build of f22bbd4, with rounds 1 and 2 only, had also ended SIGNOFF
+PASS (setup +17.1 ps, hold +5.4 ps; run record Release 1.1 runs).
 
 .. list-table:: Revision 1.1 by stage (ps; flow timing for the rounds, the sign-off command's for the final database)
    :header-rows: 1
@@ -377,15 +383,26 @@ rebuilt with the same figures as above, and ``signoff/maltese_c2c_r11.toml`` end
      - 1,884 added, 24 resized
      - 2.27%
      - EQUIVALENT
+     - not run (a later round followed)
+   * - round 3
+     - +11.0
+     - 0
+     - +24.3, +8.9
+     - 1,931 added, 24 resized, 50 removed
+     - 2.27%
+     - random-pattern screen 0 of 15,934 differ; proof on the final database
      - not run (the final database is judged)
    * - final
      - +17.1 (sign-off)
      - 0
      - +22.6, +5.4 (sign-off)
-     - 1,884 added, 24 resized (2.89%)
+     - 1,931 added, 24 resized, 50 removed (3.04%)
      - 2.27%
      - EQUIVALENT (own proof and the sign-off's equiv check)
      - SIGNOFF PASS
+
+Shift-mode setup and the fast corner, from the same sign-off run: func FF setup +254.3 ps, shift
+SS setup +7,092.1 ps, hold in both modes +22.6 ps at SS and +5.4 ps at FF, TNS 0 in every scene.
 
 The flow's shift rows cover the registers behind the clock gates. The place-and-route tool's
 timer, which gives them, reached all 6,011 hold sinks of the base's hold buffers in the shift mode

@@ -162,7 +162,7 @@ after synthesis).
      - not run
      - 0 markers
      - 18,780
-   * - `signoff_release_1_1`_, base
+   * - `signoff_release_1_1`_, base (f22bbd4)
      - clean checkout of f22bbd4, whole sign-off, SIGNOFF PASS
      - 6_final
      - +56.3 (sign-off)
@@ -171,7 +171,7 @@ after synthesis).
      - not run
      - 0
      - 10,541 (cells only)
-   * - `signoff_release_1_1`_, 1.06 GHz
+   * - `signoff_release_1_1`_, 1.06 GHz (f22bbd4)
      - clean checkout of f22bbd4, whole sign-off at 943 ps, SIGNOFF PASS
      - eco_final
      - +19.3 (sign-off)
@@ -180,7 +180,7 @@ after synthesis).
      - not run
      - 0
      - 10,541 (cells only)
-   * - `signoff_release_1_1`_, revision 1.1
+   * - `signoff_release_1_1`_, revision 1.1 (f22bbd4)
      - clean checkout of f22bbd4, whole sign-off at 943 ps, SIGNOFF PASS
      - r11 eco_final
      - +17.1 (sign-off)
@@ -189,8 +189,53 @@ after synthesis).
      - not run
      - 0
      - 10,745 (cells only)
-   * - `signoff_release_1_1`_, release bars
+   * - `signoff_release_1_1`_, release bars (f22bbd4)
      - ``signoff run --release`` on revision 1.1, SIGNOFF PASS
+     - r11 eco_final
+     - +17.1 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - not run
+     - 0
+     - 10,745 (cells only)
+   * - `r11_rounds`_, round 3
+     - logic without function: 3 pins moved, 47 cells added, 50 removed
+     - round_3
+     - +11.0
+     - 0
+     - +8.9
+     - 0 edges
+     - 0 markers
+     - 18,780
+   * - `signoff_release_1_1`_, base (984e20f)
+     - clean checkout of 984e20f, whole sign-off, SIGNOFF PASS
+     - 6_final
+     - +56.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - not run
+     - 0
+     - 10,541 (cells only)
+   * - `signoff_release_1_1`_, 1.06 GHz (984e20f)
+     - clean checkout of 984e20f, whole sign-off at 943 ps, SIGNOFF PASS
+     - eco_final
+     - +19.3 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - not run
+     - 0
+     - 10,541 (cells only)
+   * - `signoff_release_1_1`_, revision 1.1 (984e20f)
+     - clean checkout of 984e20f, whole sign-off at 943 ps, three rounds, SIGNOFF PASS
+     - r11 eco_final
+     - +17.1 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - not run
+     - 0
+     - 10,745 (cells only)
+   * - `signoff_release_1_1`_, release bars (984e20f)
+     - ``signoff run --release`` on revision 1.1, SIGNOFF PASS, record 17 of 17
      - r11 eco_final
      - +17.1 (sign-off)
      - 0

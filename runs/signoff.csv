@@ -31,16 +31,16 @@ maltese_c2c_eco,timed_endpoints,68301
 maltese_c2c_eco,wire_length_um,707651
 maltese_c2c_r11,bench_cycles,3294
 maltese_c2c_r11,bench_link_gbps,67.84
-maltese_c2c_r11,cell_area_um2,10745.2
+maltese_c2c_r11,cell_area_um2,10745.1
 maltese_c2c_r11,core_area_um2,33987
 maltese_c2c_r11,die_area_um2,34873
 maltese_c2c_r11,excepted_endpoints,852
 maltese_c2c_r11,exceptions,15
-maltese_c2c_r11,hold_slack_ns,0.005445
+maltese_c2c_r11,hold_slack_ns,0.005447
 maltese_c2c_r11,max_delays_ns,10.943
 maltese_c2c_r11,period_ns,0.943
-maltese_c2c_r11,power_mw,109.492
-maltese_c2c_r11,setup_slack_ns,0.017147
-maltese_c2c_r11,synth_cells,51040
+maltese_c2c_r11,power_mw,109.5
+maltese_c2c_r11,setup_slack_ns,0.01712
+maltese_c2c_r11,synth_cells,51053
 maltese_c2c_r11,timed_endpoints,68301
-maltese_c2c_r11,wire_length_um,728970
+maltese_c2c_r11,wire_length_um,729547
