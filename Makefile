@@ -188,38 +188,31 @@ power-sources: $(RESULTS)/6_final.def
 # The 1.06 GHz revision, by timing ECO on the routed base
 include eco/eco.mk
 
-# Revision 1.1, by functional ECO on the 1.06 GHz revision
-include eco/r11/r11.mk
-
-# Every database from a clean checkout to GDS and views (the base, the 1.06 GHz revision and
-# revision 1.1), the own checks of each, then the sign-off command on each configuration. At most two
-# runs go side by side, on 4 cores each, as two peak at about 43 GB: the base starts first, revision
-# 1.1 ten minutes behind it so that their records of figures are not written at once, and the 1.06
-# GHz revision as soon as either of the first two has ended. Each run's exit status goes to
-# build/signoff/NAME.status; make fails when any run fails or leaves no status. The verdict is the
-# command's; OPEN (misses on the pending list) still exits 0.
+# Every database from a clean checkout to GDS and views (the base and the 1.06 GHz revision), the
+# own checks of each, then the sign-off command on each configuration. The two runs go side by
+# side, on 4 cores each, as two peak at about 43 GB: the base starts first and the 1.06 GHz revision
+# ten minutes behind it, so that their records of figures are not written at once. Each run's exit
+# status goes to build/signoff/NAME.status; make fails when any run fails or leaves no status. The
+# verdict is the command's; OPEN (misses on the pending list) still exits 0.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 4
 SIGNOFF_STAGGER_S := 600
-SIGNOFF_CONFIGS := maltese_c2c maltese_c2c_r11 maltese_c2c_eco
+SIGNOFF_CONFIGS := maltese_c2c maltese_c2c_eco
 .PHONY: all signoff model
-all: gds views eco-gds eco-views r11-gds r11-views
-	@echo "Built: the base, the 1.06 GHz revision and revision 1.1, each to GDS and views"
+all: gds views eco-gds eco-views
+	@echo "Built: the base and the 1.06 GHz revision, each to GDS and views"
 
-signoff: gds views eco-gds eco-views eco-constraints r11-gds r11-views r11-constraints
+signoff: gds views eco-gds eco-views eco-constraints
 	$(MAKE) own-checks
 	$(MAKE) eco-own-checks
-	$(MAKE) r11-own-checks
 	@mkdir -p build/signoff
 	@rm -f $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).status)
-	@echo "Sign-off: three configurations, logs in build/signoff/maltese_c2c.log, maltese_c2c_r11.log and maltese_c2c_eco.log"
+	@echo "Sign-off: two configurations, logs in build/signoff/maltese_c2c.log and maltese_c2c_eco.log"
 	run() { signoff run signoff/$$1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/$$1.log 2>&1; \
 	  echo $$? > build/signoff/$$1.status; }; \
 	run maltese_c2c & \
 	sleep $(SIGNOFF_STAGGER_S); \
-	run maltese_c2c_r11 & \
-	wait -n; \
-	run maltese_c2c_eco; \
+	run maltese_c2c_eco & \
 	wait; \
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \

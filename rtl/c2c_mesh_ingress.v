@@ -201,7 +201,9 @@ module c2c_mesh_ingress #(
     else if (req_push && ((queue_count == 4'd0) || ((queue_count == 4'd1) && queue_pop))) begin
       head_class <= push_class;
     end
-    else if (queue_pop && (queue_count > 4'd1)) begin
+    else if (queue_pop) begin
+      // Without a push, a pop of the last entry loads a class that no use
+      // reads, since head_valid is then low.
       head_class <= second[133:128];
     end
   end

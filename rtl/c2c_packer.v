@@ -177,9 +177,11 @@ module c2c_packer #(
   wire         skid_clk;
 
   // A reissue takes the request slot ahead of a first issue. The link reset
-  // marker goes first after a reset and leaves the slot's fields zero.
-  assign take_reissue = reissue_pending & ~marker_pending;
-  assign take_issue = issue_ready & ~reissue_pending & ~marker_pending;
+  // marker goes first after a reset and leaves the slot's fields zero: both
+  // queues are empty while it is pending, so the take terms need no marker
+  // term (Mutants without an effect at the ports, in the specification).
+  assign take_reissue = reissue_pending;
+  assign take_issue = issue_ready & ~reissue_pending;
   assign chunk_request = ({113{take_reissue}} & reissue_head) | ({113{take_issue}} & issue_head);
   assign chunk_valid = marker_pending | reissue_pending | issue_ready | data_pending;
   assign chunk_fire = chunk_valid & ~skid_valid;

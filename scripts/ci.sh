@@ -37,13 +37,6 @@ eco_design_step() {
 
 step "lock and design of the 1.06 GHz configuration" eco_design_step
 
-# Revision 1.1 runs its bench on the patched copies of the RTL and the bench, which make writes
-r11_function_step() {
-  make eco-constraints r11-source r11-constraints \
-    && signoff run signoff/maltese_c2c_r11.toml --only lock,design,bench --out build/signoff/ci_r11_function
-}
-
-step "lock, design and bench of revision 1.1" r11_function_step
 step "own checks seen to fail on bad inputs" make check-slvt-fails check-outline-fails eco-check-caps-fails
 step "flow through global placement, floorplan check, equivalence" make ci-flow
 step "early sign-off on the placed layout" signoff_step --early build/flow/results/3_place.def
