@@ -4,9 +4,9 @@
 set core_utilization 0.50
 set core_aspect 2.5
 
-# Core width and height in um, frozen once the RTL is; empty derives them from the netlist
-# at the utilization above.
-set core_size {}
+# Core width and height in um, as handed over with release 1.0. The outline stays fixed for every
+# later netlist, so the utilization above only reports where the netlist starts.
+set core_size {291.384 116.640}
 
 # Space between the die edge and the core, in um
 set core_margin 1.08
