@@ -277,8 +277,7 @@ module c2c_tracker #(
       // A RetryAck after any response of its issue is a protocol error. The
       // awaiting term changes no reachable state, because an entry that waits
       // on a credit has retried_r set too. It keeps the next state of
-      // awaiting_r free of the reissue pick, so that the functional ECO only
-      // gates the inputs of the two flags.
+      // awaiting_r free of the reissue pick.
       assign responded = done_r | released_r | (~write_r & (arrived_r[0] | arrived_r[1]));
       assign retry_late = (responded | (rdat_same_tag & read)) & ~awaiting_r;
 
