@@ -16,8 +16,8 @@ export REPORTS_DIR := $(abspath $(REPORTS))
 RTL := $(sort $(wildcard rtl/*.v))
 SETTINGS := $(addprefix flow/settings/,platform.tcl floorplan.tcl pdn.tcl place.tcl)
 
-# make with no target builds all three databases to GDS and hand-off views (the base, the 1.06 GHz
-# revision and revision 1.1); make signoff adds the own checks and the sign-off command.
+# make with no target builds both databases to GDS and hand-off views (the base and the 1.06 GHz
+# revision); make signoff adds the own checks and the sign-off command.
 .DEFAULT_GOAL := all
 
 include tools/tools.mk

@@ -6,10 +6,10 @@ it, and each fault shown with a failing case is a row below, with its
 severity, the fix now in the plan and the bench run or check that covers it.
 DR1 to DR12 come from the first review and R1 to R5 from the second, which
 took the fixed plan through partial transfers, ordered reads and resets. R6
-to R9 come from the review of revision 1.1's RetryAck check. That review
-read the changed sections of the specification and the interface and the
-release 1.0 tracker pipeline, not the patch, and ran tracker-level cases of
-its own in a simulator.
+to R9 come from the review of the late RetryAck check before it was built.
+That review read the changed sections of the specification and the
+interface and release 1.0's tracker pipeline, not the RTL change, and ran
+tracker-level cases of its own in a simulator.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ its own in a simulator.
        ``test_mode`` selects the raw pin for the domain's reset.
      - ``core_reset``, four-state reset simulation
    * - R6
-     - Revision 1.0 takes a RetryAck of tag 0 and the only CompData beat of
+     - Release 1.0 takes a RetryAck of tag 0 and the only CompData beat of
        that read in one chunk. The entry completes and is freed at the next
        edge while the grant pick still holds it waiting. Tag 0 then goes to
        a new write, and the next PCrdGrant of the RetryAck's type reissues
@@ -182,20 +182,24 @@ its own in a simulator.
        flight. A write's RetryAck taken in the chunk after its CompDBIDResp
        ends the same way once its beats leave.
      - moderate
-     - Revision 1.1 closes both paths: with the check and the same-chunk
-       bypass, an entry that waits can no longer complete. The outcome of
-       revision 1.0 is stated in Ordering and races and in the integration
-       notes' open items, as an integration requirement on the far side.
-     - ``races`` (revision 1.1 cases, which fail on the release 1.0 RTL)
+     - The late RetryAck check closes both paths: with the check and the
+       same-chunk bypass, an entry that waits can no longer complete. The
+       outcome in release 1.0, which lacks the check, is stated in the
+       specification's History of releases with its requirement on the far
+       side.
+     - ``races`` (a read's RetryAck beside its only CompData beat, a
+       write's RetryAck in the chunk after its CompDBIDResp), ``errors``
+       (a RetryAck six cycles after a write's CompDBIDResp and after a
+       read's first beat)
    * - R7
-     - The first text said that revision 1.0 takes any RetryAck that follows
+     - The first text said that release 1.0 takes any RetryAck that follows
        a response as for a first issue. After a dataless Comp, the last beat
        of a read or the last response of an ordered read, the entry is
-       already complete, and revision 1.0 drops the RetryAck and counts it.
+       already complete, and release 1.0 drops the RetryAck and counts it.
      - minor
-     - Fixed in the text. Revision 1.0 takes such a RetryAck only while the
+     - Fixed in the text. Release 1.0 takes such a RetryAck only while the
        entry is not complete.
-     - ``errors``
+     - ``errors`` (a RetryAck six cycles after each kind of response)
    * - R8
      - The first rule let any same-tag CompData beat in the RetryAck's chunk
        count as taken first. A write's RetryAck beside a stray CompData beat
@@ -206,7 +210,9 @@ its own in a simulator.
        dataless entry drops the beat and takes the RetryAck. A read that
        gets a beat it does not expect beside its RetryAck still drops both,
        which the specification states.
-     - ``races``
+     - ``races`` (a write's and a dataless request's RetryAck beside a
+       CompData beat of its tag, and a read's beside a beat that does not
+       fit)
    * - R9
      - With a credit of type 6 banked, a write takes its DBIDResp and then a
        RetryAck of type 6 in the next chunk. Retry and reissue and Banked

@@ -5,12 +5,11 @@ Maltese-C2C is placed four times on each compute die, one for each
 die-to-die link, between the mesh and the die-to-die adapter. Its data ports
 are all on the north edge, the adapter's to the west and the mesh's to the
 east, so the adapter and the mesh stop must abut that edge in the bridge's
-bit order. The bridge is handed over as three routed databases with the
-same pins, outline, power grid and clock tree. Release 1.0 holds the base,
-signed off at 1.02 GHz, and a 1.06 GHz revision made from it by timing ECO,
-with the same netlist function. Revision 1.1 is the 1.06 GHz revision with
-one more error check, made by functional ECO on its routed database, and is
-the one that chip integration takes.
+bit order. Release 2.0 is handed over as two routed databases with the
+same pins, outline, power grid and clock tree: the base at 1.02 GHz, and a
+1.06 GHz revision made from it by timing ECO, with the same netlist
+function. Both are built from the RTL with the late RetryAck check. The
+earlier releases are listed in the Specification (History of releases).
 This chapter lists what the chip around the bridge must provide and what
 it receives. The ports, formats and behaviour themselves are in the
 Interface chapter.
@@ -44,8 +43,7 @@ Clocks
      - Scan shift with ``scan_en`` high and ``test_mode`` high.
 
 The core period is the only constraint that differs between the
-revisions, and revision 1.1 uses the 1.06 GHz revision's constraints
-unchanged. Both ECOs keep the base's clock tree.
+revisions. The ECO keeps the base's clock tree.
 
 The two clocks need no phase relation. An AHB-Lite access is served in the
 core domain, so ``clk_core`` must run for an access to complete. With
@@ -247,13 +245,14 @@ points for each net.
 The block's static IR drop is held to 3% per rail, measured from these
 sites, with 3 mW charged to each of its ten SRAM macros. That is this
 level's share only: the drop from the package to the sites is the chip's
-and adds to it. The base revision's whole sign-off run (run record Base
-sign-off pass, layout of commit 1f53073) measured 2.48% on VDD and 2.38% on
-VSS. The figures are estimates, because the SRAM macros' Liberty is a
+and adds to it. Release 1.0's base, in its whole sign-off run (run record
+Base sign-off pass, layout of commit 1f53073), measured 2.48% on VDD and
+2.38% on VSS. The figures are estimates, because the SRAM macros' Liberty is a
 typical view only. The run record Static IR drop of the power grid
 explains the grid change that brought the drop under the limit. The ECO
-revision keeps the grid, and its whole sign-off run (run record Release runs) measured 2.53% on
-VDD and 2.44% on VSS, a little above the base's because the workload runs at the shorter period.
+revision keeps the grid, and release 1.0's whole sign-off run of it (run
+record Release runs) measured 2.53% on VDD and 2.44% on VSS, a little above
+the base's because the workload runs at the shorter period.
 
 Test
 ----
@@ -286,8 +285,8 @@ only flops outside the chains. In functional operation ``test_mode`` and
      - ``scan_in[15]``
      - ``scan_out[15]``
 
-The chain lengths are those of the base layout as its placement stage
-stitched them (15,758 flops in all), and the ECO revision keeps them. The
+The chain lengths are those of release 1.0's base layout as its placement
+stage stitched them (15,758 flops in all), and the ECO revision keeps them. The
 Specification (Resets and test) gives the stitching rules. In shift mode
 the scan ports have 2 ns of the 10 ns period outside the bridge. In
 functional mode they carry no function and are constrained to a tenth of
@@ -299,7 +298,7 @@ Revisions and views
 -------------------
 
 Every database is handed over with its sign-off configuration. The ECO
-revisions also come with their records of rounds, which give WNS, TNS, hold
+revision also comes with its record of rounds, which gives WNS, TNS, hold
 slack and changed instances for each round. Every view is built by make
 from a checkout with the installed tools, and none is committed:
 databases, GDS, SPEF, netlists, LEF, Liberty and SDC all lie under
@@ -307,77 +306,47 @@ databases, GDS, SPEF, netlists, LEF, Liberty and SDC all lie under
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 20 40 40
 
    * - View
-     - Base, 1.02 GHz (release 1.0)
-     - ECO revision, 1.06 GHz (release 1.0)
-     - Revision 1.1, 1.06 GHz
+     - Base, 1.02 GHz
+     - ECO revision, 1.06 GHz
    * - make target
      - ``make views``
      - ``make eco-views``
-     - ``make r11-views``
    * - Database
      - ``build/flow/results/6_final.odb``
      - ``build/eco/results/eco_final.odb``
-     - ``build/r11/results/eco_final.odb``
    * - GDS
      - ``build/flow/results/6_final.gds``
      - ``build/eco/results/eco_final.gds``
-     - ``build/r11/results/eco_final.gds``
    * - LEF abstract
      - ``build/flow/views/maltese_c2c.lef``
      - ``build/eco/views/maltese_c2c_1g06.lef``
-     - ``build/r11/views/maltese_c2c_1g06_r11.lef``
    * - Liberty
      - ``maltese_c2c_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``maltese_c2c_1g06_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``maltese_c2c_1g06_r11_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - Netlist
      - ``maltese_c2c.v``
      - ``maltese_c2c_1g06.v``
-     - ``maltese_c2c_1g06_r11.v``
    * - SPEF
      - ``maltese_c2c_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - ``maltese_c2c_1g06_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - ``maltese_c2c_1g06_r11_SS.spef``, ``_TT.spef``, ``_FF.spef``
    * - SDC
      - ``maltese_c2c_func.sdc``, ``maltese_c2c_shift.sdc``
      - ``maltese_c2c_1g06_func.sdc``, ``maltese_c2c_1g06_shift.sdc``
-     - ``maltese_c2c_1g06_r11_func.sdc``, ``maltese_c2c_1g06_r11_shift.sdc``
    * - Sign-off configuration
      - ``signoff/maltese_c2c.toml``
      - ``signoff/maltese_c2c_eco.toml``
-     - ``signoff/maltese_c2c_r11.toml``
    * - Timing figures
-     - run record Base sign-off pass
+     - run record of its sign-off run, once run
      - run record 1.06 GHz ECO rounds
-     - run record Revision 1.1 rounds
 
-Revision 1.1 changes nothing at the ports. Its pins, pin order, outline,
-power grid, clock tree, scan chains and registers are those of the 1.06
-GHz revision: the check is 1,884 added gates on existing registers, and
-the removal of two pieces of logic without function (Specification,
-Mutants without an effect at the ports) adds 47 gates and removes 50, with
-no register added or removed, so the register map, the reset values and
-the scan chains are unchanged. The removal changes no value at a port or
-in a register in any reachable state. What changes is the behaviour given in the
-Interface chapter: a RetryAck that comes after a response of its issue, or
-beside a same-tag CompData beat of a read in the same chunk, is dropped
-and counted in PROTOCOL_ERRORS instead of RETRY_ACKS, and no reissue
-follows it. Its LEF is the 1.06 GHz revision's, byte for byte, and its
-timing model differs only in delays. Its functional SDC names another
-register's clock pin as the reference of the port budgets
-(``u_response_table.g_entry[89].value[10]``, the one nearest
-the mean clock arrival in its own timing, against
-``u_reverse_map.remap_word[225]`` in the 1.06 GHz revision's); the budgets
-themselves are the same. It is signed off at 943 ps only.
-
-The views other than GDS lie in ``build/flow/views``, ``build/eco/views``
-and ``build/r11/views``. The cell is ``maltese_c2c`` in every LEF, Liberty
+The views other than GDS lie in ``build/flow/views`` and
+``build/eco/views``. The cell is ``maltese_c2c`` in every LEF, Liberty
 and netlist, so the revisions can replace each other at the top. Only the
-Liberty library names tell them apart (``maltese_c2c_SS``,
-``maltese_c2c_1g06_SS`` and ``maltese_c2c_1g06_r11_SS``).
+Liberty library names tell them apart (``maltese_c2c_SS`` and
+``maltese_c2c_1g06_SS``).
 
 The views are written from the routed database by ``flow/views.tcl``: the
 abstract, the netlist and the SDC of both modes in one session, and the
@@ -404,15 +373,32 @@ and names of the table above. The script itself reads the same settings
 from ``VIEWS_DB``, ``VIEWS_CONSTRAINTS``, ``VIEWS_DIR``, ``VIEWS_NAME`` and
 ``VIEW`` (``common``, ``SS``, ``TT`` or ``FF``).
 
-All three databases are signed off, in the clean-checkout sign-off run of
-the run record Release 1.1 runs: the base at 1.02 GHz with a setup slack
-of +56.3 ps and a hold slack of +5.8 ps, the worst over modes and corners,
-and the 1.06 GHz revision and revision 1.1 at 943 ps. The timing figures
-of each ECO revision, for each round and for its final database, are
-given in its record of rounds (run records 1.06 GHz ECO rounds and
-Revision 1.1 rounds), and this chapter repeats only the margins below. The
-README states whether each revision is signed off, and lists any check
-that is still open with its figure and cause.
+Release 2.0's databases are not yet built or signed off. The README
+states whether each revision is signed off, and lists any check that is
+still open with its figure and cause.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 was handed over as three databases, and chip integration took
+revision 1.1, the 1.06 GHz revision with the late RetryAck check added by
+functional ECO. Release 2.0 behaves the same at the ports and registers,
+because its RTL holds that check. Its two databases are built again from
+the RTL, so their netlists, placement, clock trees and routing are new,
+while the outline is held at release 1.0's.
+
+The items below change from release 1.1. Release 2.0's figures for them
+are stated here once its sign-off run has measured them.
+
+* Timing views: the Liberty models and SDC of both databases, and the setup
+  and hold margins at the slow and fast corners. In release 1.1 the
+  1.06 GHz revision kept 19.3 ps of setup margin at 943 ps, revision 1.1
+  kept 17.1 ps, and the base kept 56.3 ps at 980 ps, with 5.8 ps and 5.4 ps
+  of hold margin at the fast corner (run record Release 1.1 runs).
+  Release 2.0: not yet measured.
+* Spare cells: release 1.1's databases carry none, so a fix after their
+  tape-out needs new base layers as well as metal. Release 2.0: not yet
+  stated.
 
 Open items
 ----------
@@ -424,22 +410,7 @@ Open items
   as empty cells and the chip must merge their layout.
 * The sign-off DRC deck runs on 72 of the die's 360 windows, as the command
   samples them, and the markers in the 16 rules that stock blocks also
-  break (68,203 on the base layout) are not judged.
-* Release 1.0 (the base and the 1.06 GHz revision) lacks the late
-  RetryAck check. There a RetryAck after another response of the same
-  issue is taken while the entry is not complete, and an entry that then
-  completes is freed while still waiting on a credit, so a later
-  PCrdGrant reissues whatever request holds its tag by then (Interface,
-  Ordering and races). A chip that uses a release 1.0 database must keep
-  the far side from sending a RetryAck after any other response of the
-  same issue. Revision 1.1 drops such a RetryAck.
-* The bridge carries no spare cells. Any fix after tape-out therefore
-  needs new base layers as well as metal, because a functional ECO such
-  as revision 1.1's adds placed cells.
+  break (68,203 on release 1.0's base layout) are not judged.
 * The timing models do not change when the clock ports lose their driving
   cell: the model writer leaves driving cells out, and its arcs are tables
   over the clock pin's transition. Your own clock slew therefore applies.
-* The 1.06 GHz revision's setup margin at the slow corner is 19.3 ps at
-  943 ps, against 56.3 ps for the base at 980 ps (both from the sign-off's
-  own timing), and its hold margin is the base's 5.8 ps at the fast
-  corner. Revision 1.1 keeps 17.1 ps of setup and 5.4 ps of hold margin.

@@ -1020,9 +1020,8 @@ and not a request.
 A response that does not fit its tag is a protocol error: it is dropped and
 counted in PROTOCOL_ERRORS. The responses that fit are listed below, each
 at most once per issue and beat. Everything else is an error, including any
-response to a free tag and a RetryAck to a reissue. From revision 1.1 on, a
-RetryAck fits only before any other response of its issue, as given below
-the table.
+response to a free tag and a RetryAck to a reissue. A RetryAck fits only
+before any other response of its issue, as given below the table.
 
 .. list-table:: Expected responses
    :header-rows: 1
@@ -1048,7 +1047,7 @@ DBIDResp, Comp, CompData or ReadReceipt for an entry that waits on a credit
 is a protocol error as well. When a RetryAck to a reissue is dropped, the
 entry stays as it was and waits for its completion.
 
-Revision 1.1 also drops and counts a RetryAck whose entry has already taken
+The bridge also drops and counts a RetryAck whose entry has already taken
 a response of the same issue: a DBIDResp, Comp, CompDBIDResp, ReadReceipt
 or CompData beat. The RetryAck takes no banked credit and sends nothing to
 the reissue queue, the entry stays as it was and completes normally, and
@@ -1058,9 +1057,7 @@ beat with DataID bit 0 clear in the data slot of the same chunk as the
 RetryAck, with the same tag, counts as taken before it. The beat is
 forwarded if it fits and dropped and counted if not. For a write or
 dataless request such a beat is dropped and counted, and the RetryAck is
-taken. Revision 1.0 takes a RetryAck after a response as for a first issue
-while the entry is not complete (see Ordering and races), and drops and
-counts it once the entry is complete.
+taken.
 
 Beats
 -----
@@ -1483,7 +1480,7 @@ testbench must accept either.
      - As the grant-first case above. The far side must have sent the
        RetryAck for a request of this link.
    * - A response and a RetryAck of one tag in consecutive chunks,
-       response first (revision 1.1)
+       response first
      - The response is taken. The RetryAck is dropped and counted in
        PROTOCOL_ERRORS, and the transaction completes normally.
    * - A RetryAck and a response of one tag in consecutive chunks, RetryAck
@@ -1491,18 +1488,9 @@ testbench must accept either.
      - The RetryAck is taken and the entry waits for a credit. The response
        finds the entry waiting, so it is dropped and counted.
    * - A RetryAck and a CompData beat of one read's tag in the same chunk
-       (revision 1.1)
      - The beat counts as taken first. It is forwarded if it fits, and the
        RetryAck is dropped and counted. If the beat does not fit, both are
        dropped and counted, and the read waits for its data.
-   * - A RetryAck and a CompData beat of one read's tag in the same chunk,
-       or a write's RetryAck in the chunk after its CompDBIDResp (revision
-       1.0)
-     - Both are taken. An entry that then completes is freed while the grant
-       pick still holds it waiting, so a later PCrdGrant of that type
-       reissues whatever request holds the tag by then, with AllowRetry
-       clear. Integration must keep the far side from sending a RetryAck
-       after any other response of the same issue.
    * - A reissue and a first issue want the request slot in one cycle
      - The reissue goes first. The first issue waits in the REQ queue.
    * - A mesh write beat and a link read on one write-data macro in one

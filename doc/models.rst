@@ -96,15 +96,16 @@ and skid registers are the only ones that ``d2d_tx_ready`` enables, and the
 stages above them move only while the skid register is empty. A reissue
 takes the request slot ahead of a first issue.
 
-As committed, the model checks revision 1.1. A RetryAck in ``rx`` is judged
-in its own cycle from the response flag of its entry and, through the one
-bypass in the model, from a beat of the same tag in ``rx_beat``. A late
+As committed, the model holds the tracker's late RetryAck check. A
+RetryAck in ``rx`` is judged in its own cycle from the response flag of its
+entry and, through the one bypass in the model, from a beat of the same tag
+in ``rx_beat``. A late
 RetryAck is dropped there and never reaches ``tracker_in``. The far side
 may send a late RetryAck in the same chunk as the entry's beat, in the next
 chunk or in any later chunk before the completion, and may send it more
-than once. Setting ``LATE_RETRY_CHECK`` to false gives the revision 1.0
-model, in which the check is gone and the far side sends no beat and no
-late RetryAck.
+than once. Setting ``LATE_RETRY_CHECK`` to false gives the model of
+release 1.0's tracker, in which the check is gone and the far side sends no
+beat and no late RetryAck.
 
 The model checks that a grant never picks an entry twice, that no grant is
 lost (for each type the grants owed, in flight and banked always equal the
@@ -148,8 +149,8 @@ as ``make -C model`` does, they take about 5 minutes.
 
 The pipeline model fires each distinct clock edge once, because a credit
 type is chosen only in the rules that use it. With ``LATE_RETRY_CHECK``
-set to false it reached 314,841 states, as many as the revision 1.0 model
-before the check was added, and passed in 154 s (its verifier run alone,
+set to false it reached 314,841 states, as many as the model had before
+the check was added, and passed in 154 s (its verifier run alone,
 on two threads).
 
 ``make -C model broken`` turns on one fault switch at a time and expects
@@ -181,7 +182,8 @@ the whole target takes about 2 minutes, most of it compiling:
      - a free and an allocation in one cycle keep only the free
      - free list handed out a tag in use
    * - ``FAULT_NO_LATE_CHECK``
-     - a RetryAck is taken after a response of its issue (revision 1.0)
+     - a RetryAck is taken after a response of its issue, as in release
+       1.0
      - late RetryAck taken or timely RetryAck dropped
    * - ``FAULT_NO_BYPASS``
      - the check reads the response flags but not the beat beside the
@@ -252,8 +254,8 @@ testbench follow them.
 4. A grant that finds no entry waiting on its type is banked. A RetryAck
    that finds a banked credit of its type takes it at once and sends the
    entry straight to the reissue queue without setting its waiting bit. A
-   RetryAck is accepted only for a first issue, and from revision 1.1
-   only before any other response of that issue. A DBIDResp, CompData or
+   RetryAck is accepted only for a first issue, and only before any other
+   response of that issue. A DBIDResp, CompData or
    ReadReceipt is not accepted for an entry that waits on a credit.
 5. Write data is released when the far side's DBIDResp has arrived and
    every beat (one or two, from Size) is in. A write's tag is freed when
@@ -288,7 +290,7 @@ testbench follow them.
     skid register's chunk goes out before any other, then a reissue, then
     a first issue. With the transmit side ready the model's reissue leaves
     6 cycles after its grant, one less than the bound of 7.
-12. Revision 1.1 judges a RetryAck at edge 1, while it stands in the
+12. The tracker judges a RetryAck at edge 1, while it stands in the
     receive register, against response flags that are themselves
     registered. A response sets its flag at the edge after it stands in the
     receive register, which is the edge at which the next chunk arrives, so
@@ -331,6 +333,6 @@ leave out:
 - in the pipeline model, a beat in a chunk whose response slot holds a
   PCrdGrant or a completion, since only a RetryAck reads the beat;
 - a late RetryAck after the completion, to a reissue or to a free tag, and
-  a response after a RetryAck of its issue. Both revisions drop these
-  with the checks of the Interface chapter, which the pipeline model does
+  a response after a RetryAck of its issue. The bridge drops these with
+  the checks of the Interface chapter, which the pipeline model does
   not contain.

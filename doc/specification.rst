@@ -12,7 +12,7 @@ the bridge restores the requester's source and transaction IDs before they
 leave on the mesh.
 
 The block is one flat level in ASAP7 with ten SRAM macros. The plan put it
-at about 48,000 placed cells, and the frozen RTL gives 50,439 synthesized
+at about 48,000 placed cells, and release 1.0's RTL gave 50,439 synthesized
 and 65,898 placed cells (Tracker size). The base revision is designed to close at 1.02 GHz,
 and the second revision to reach 1.06 GHz by timing ECO on the routed base
 database. Every limit applies to this one level.
@@ -277,8 +277,8 @@ further grant of that type is dropped. A RetryAck that finds a banked
 credit takes it at once, and its entry goes to the reissue head without
 waiting.
 
-Revision 1.1 drops a RetryAck that comes after a response of the same
-issue. The tracker reads the entry's flags at edge 1, in the cycle in which
+A RetryAck that comes after a response of the same issue is dropped. The
+tracker reads the entry's flags at edge 1, in the cycle in which
 the RetryAck stands in the receive register, beside the other accept terms.
 An entry has taken a response when ``done_r`` (Comp, CompDBIDResp or
 ReadReceipt) or ``released_r`` (DBIDResp or CompDBIDResp) is set, or, for a
@@ -303,18 +303,9 @@ beside the RetryAck that the read does not expect is itself dropped and
 counted, and the RetryAck with it, so the read then waits for data that a
 far side which really retried it never sends. Such a far side breaks two
 rules in one chunk. A write or dataless entry ignores a CompData beat of its
-tag, which is dropped and counted, and takes the RetryAck as before.
+tag, which is dropped and counted, and takes the RetryAck.
 
-Revision 1.0 (the base and the 1.06 GHz revision) lacks the check. While
-the entry is not complete it takes such a RetryAck as for a first issue:
-the entry waits on its credit, and a later PCrdGrant reissues it. An entry
-that completes while it waits is freed with its waiting flag still set in
-the grant pick, so a later PCrdGrant of that type reissues whatever request
-then holds the tag, with AllowRetry clear. A read whose only CompData beat
-shares a chunk with the RetryAck, and a write whose RetryAck follows its
-CompDBIDResp before its beats have left, both end this way. After the entry
-is complete, revision 1.0 drops the RetryAck and counts it, as a response
-to a free tag.
+Release 1.0 lacks this check (`History of releases`_).
 
 Link read pick
 ~~~~~~~~~~~~~~
@@ -603,12 +594,14 @@ The floorplan step applies the same rule to the synthesized netlist, with
 every flop counted as its scan twin, and rounds the height up to an even
 number of rows and the width up to whole sites. At the first placement
 (160 entries) that gave a core of 289.17 x 116.10 um (aspect 2.49) inside
-a die of 291.33 x 118.26 um, with 49.8% utilization at the start. At RTL
-freeze the same rule gives the outline that the block keeps: a core of
-291.384 x 116.640 um (aspect 2.50) inside a die of 293.544 x 118.800 um,
-with 9,067 um2 of cells (scan flops counted) and 7,910 um2 of macros, 50.0%
-utilization at the start. Because the RTL is frozen, every rebuild gives
-this outline.
+a die of 291.33 x 118.26 um, with 49.8% utilization at the start. At
+release 1.0's RTL freeze the same rule gave the outline that the block
+keeps: a core of 291.384 x 116.640 um (aspect 2.50) inside a die of
+293.544 x 118.800 um, with 9,067 um2 of cells (scan flops counted) and
+7,910 um2 of macros, 50.0% utilization at the start. The floorplan step now
+holds the core at this size for every netlist, so the outline stays the one
+handed over with release 1.0, and the utilization only reports where a
+netlist starts.
 
 All data ports are on the north edge, 1,976 pins, in the neighbours' bit
 order from west to east. At the first placement's width they stand
@@ -885,9 +878,9 @@ allocation and link-read paths.
      - +6.6 ps (``u_tracker.u_tag_alloc``, line candidate to plain
        candidate)
 
-The frozen RTL at 160 entries synthesizes to 50,439 cells (15,762 registers
-and 172 clock gates, the ten macros not counted), and the signed-off layout
-holds 65,898 placed cells with 10,541 um2 of cell area. These figures
+Release 1.0's RTL at 160 entries synthesized to 50,439 cells (15,762
+registers and 172 clock gates, the ten macros not counted), and its
+signed-off base layout holds 65,898 placed cells with 10,541 um2 of cell area. These figures
 replace the planned 48,000. They come from the final layout of the flow at
 commit 1f53073, the base sign-off run in the table of runs, split by
 ``make size-classes``. Placed cells are every standard cell except taps and
@@ -1103,13 +1096,82 @@ the RTL as built.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5ee7844, the last commit that changed ``rtl/``.
-The first full layout of this RTL was routed with no router marker and met
-setup and hold in both modes at the slow and fast corners in the sign-off
-timing, so no report called for a further RTL change. From the freeze on, an
-RTL change needs a reason from a sign-off report, a review finding or a
-failing test, named in its commit message, and it reopens the outline
-above.
+The RTL is frozen at commit c7ec15e, which made the late RetryAck check
+(`Grant pick and reissue`_) and the removal of two pieces of logic without
+function (`Mutants without an effect at the ports`_) part of the RTL.
+Release 1.1 had made the same change by functional ECO on a routed
+database, and its new gates took free sites and filler there. The next
+tape-out therefore needs new base layers in any case, so the change goes
+into the RTL and both databases are built from it again. The testbench
+passes all 12 runs on this RTL (run record Release 2.0 function run).
+
+From the freeze on, an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit message. The outline
+stays that of release 1.0 for every netlist (`Floorplan`_).
+
+History of releases
+-------------------
+
+No release is tagged. Each is named by the commit that holds it, and you
+rebuild one by checking out that commit in a clean clone and running
+``make signoff``, which builds its databases from the RTL and signs them
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Release
+     - Commit
+     - Content
+   * - 1.0
+     - 2c58a54
+     - The base at 1.02 GHz and the 1.06 GHz revision made from it by
+       timing ECO, from the RTL frozen at commit 5ee7844, without the late
+       RetryAck check. Built and signed off at commit 1fc4f9a. Commit
+       2c58a54 adds only the records of those runs.
+   * - 1.1
+     - 984e20f
+     - Release 1.0's two databases unchanged, and revision 1.1, the
+       1.06 GHz revision with the late RetryAck check and the two removals,
+       made by functional ECO on its routed database. Signed off at 943 ps
+       (run record Release 1.1 runs).
+   * - 2.0
+     - in progress
+     - The base and the 1.06 GHz revision, built from the RTL frozen at
+       commit c7ec15e. Not yet built or signed off.
+
+Release 1.0 lacks the late RetryAck check. While the entry is not complete
+it takes a RetryAck that follows a response of its issue as for a first
+issue: the entry waits on its credit, and a later PCrdGrant reissues it. An entry that completes while it
+waits is freed with its waiting flag still set in the grant pick, so a
+later PCrdGrant of that type reissues whatever request then holds the tag,
+with AllowRetry clear. A read whose only CompData beat shares a chunk with
+the RetryAck, and a write whose RetryAck follows its CompDBIDResp before
+its beats have left, both end this way. After the entry is complete,
+release 1.0 drops the RetryAck and counts it, as a response to a free tag.
+A chip that uses a release 1.0 database must keep the far side from
+sending a RetryAck after any other response of the same issue.
+
+Release 1.0's netlist was frozen, so revision 1.1 was a functional ECO. Its
+RTL and testbench changes were patches in ``eco/r11/`` (``rtl.patch`` and
+``bench.patch``) that make applied to copies, its three rounds were
+scripts in the same folder, and it had its own sign-off configuration
+(``signoff/maltese_c2c_r11.toml``) with the same limits, a ``[frozen]``
+table and the 1.06 GHz goals. The make targets ``r11-rounds``,
+``r11-final``, ``r11-views`` and ``r11-own-checks`` built and checked it.
+Round 1 added the check, round 2 repaired setup on extracted parasitics,
+and round 3 removed the two pieces of logic without function. The sign-off
+equivalence check compares the netlist with the patched RTL on each
+register's next state, which the removals change only in unreachable
+states, so round 3 moved three gate pins of the packer from the marker
+register to ``reissue_pending`` and rebuilt the fan-in cones of the six
+``head_class`` registers from a synthesis of the patched RTL. In all the
+rounds added 1,931 gates, removed 50 and resized 24, 3.04% of the
+instances, with no change to registers, ports, pins or the clock tree. The
+run records Revision 1.1 rounds and Release 1.1 runs hold the figures of
+each round and of the sign-off. With the freeze at c7ec15e these files and
+targets left the current commit, and release 1.1's commit still holds them.
 
 Verification
 ------------
@@ -1118,7 +1180,9 @@ The testbench is self-checking and is written from the Interface chapter.
 Its reference model is a transaction-level SystemVerilog model that it uses
 as its scoreboard: it follows every request by tag, predicts each response
 and beat on the mesh with the requester's IDs, and checks the latency
-bounds. Each run is selected by the plusarg ``+test=NAME`` and ends with
+bounds. It drops and counts a late RetryAck by the rule of `Grant pick and
+reissue`_, and the bench compares its counts with RETRY_ACKS, REISSUES and
+PROTOCOL_ERRORS. Each run is selected by the plusarg ``+test=NAME`` and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. Every run checks the 7-edge grant to
 reissue and 5-edge response bounds on every transaction it makes. The runs
 together take under 40 s in Verilator.
@@ -1150,13 +1214,20 @@ together take under 40 s in Verilator.
      - Single-beat reads and writes (Size <= 5, both halves of the line)
        mixed with full lines. Slot formats.
    * - ``errors``
-     - RetryAck to a reissue, a response to a free tag (counted and
-       dropped), unsupported opcodes, ExpCompAck and Excl (local Comp with
-       NDERR).
+     - RetryAck to a reissue. A RetryAck six cycles after each kind of
+       response of its issue (DBIDResp, Comp, CompDBIDResp, a CompData
+       beat, ReadReceipt), once with a credit of its type banked that must
+       stay banked. A response to a free tag (counted and dropped),
+       unsupported opcodes, ExpCompAck and Excl (local Comp with NDERR).
    * - ``races``
      - Two requests racing for the last tag and the last line. All tags in
        use. Two requests to one address. A mesh write beat and a link read
-       on one write-data macro.
+       on one write-data macro. A response and a RetryAck of one tag in
+       consecutive chunks, for each kind of response. A read's RetryAck
+       beside a CompData beat of its tag in the same chunk, with the beat
+       fitting and not. A RetryAck beside a same-tag beat that does not
+       count (a write's, a dataless request's, DataID bit 0 set), which is
+       taken.
    * - ``core_reset``
      - ``rst_core_n`` alone in mid-traffic, asserted between clock edges
        and with the clock stopped. Link reset marker and late responses
@@ -1203,13 +1274,16 @@ Mutants without an effect at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off mutant check draws its mutants at random with a fixed seed.
-Three of those it draws change logic whose value never reaches a port or a
-register, so no run of the bench can kill them. The reasoning for each
-follows from the signals involved. Each was also applied by hand to a copy
-of the RTL, and ``make bench`` on that copy passed every run.
+On release 1.0's RTL three of those it drew changed logic whose value never
+reaches a port or a register, so no run of the bench could kill them. The
+reasoning for each follows from the signals involved. Each was also applied
+by hand to a copy of that RTL, and ``make bench`` on that copy passed every
+run. The first and the third pieces of logic had no function and are
+removed from the RTL. The second stays.
 
-*Link reset marker ahead of a reissue.* The mutant drops the term
-``~marker_pending`` from ``take_reissue`` in ``c2c_packer``. A core reset
+*Link reset marker ahead of a reissue.* In release 1.0's RTL the mutant
+dropped the term ``~marker_pending`` from ``take_reissue`` in
+``c2c_packer``. A core reset
 sets ``marker_pending``, clears ``skid_valid`` and empties the packer's
 reissue queue at the same edge. In the first cycle after the reset the
 marker alone makes ``chunk_valid`` high while ``skid_valid`` is low, so
@@ -1236,18 +1310,18 @@ again, or writes one that no response reads before the next allocation of
 tag 102 rewrites the entry. The argument covers entries 32 to 127. Entries
 0 to 31 are shared with tags 128 to 159, and there the term is needed.
 
-*Head class of the REQ ingress queue.* The mutant changes
-``queue_count > 4'd1`` to ``queue_count > 4'd0`` where ``c2c_mesh_ingress``
-updates ``head_class`` at a pop. The two differ only at a pop that empties
-the queue without a push in the same cycle, where the mutant loads the
-stale class of the next queue entry. The queue is then empty and
+*Head class of the REQ ingress queue.* In release 1.0's RTL the mutant
+changed ``queue_count > 4'd1`` to ``queue_count > 4'd0`` where
+``c2c_mesh_ingress`` updates ``head_class`` at a pop. The two differ only
+at a pop that empties the queue without a push in the same cycle, where the
+mutant loads the stale class of the next queue entry. The queue is then empty and
 ``head_valid`` is low. Every use of ``head_class`` (``alloc_valid``,
 ``local_fire``, and through them the tag allocation, the request registers
 and the own-response push) is gated by ``head_valid``. The next push finds
 the count at 0 and loads ``head_class`` from the pushed flit in both forms,
 so the class is the same whenever the queue holds a request.
 
-The table lists the resulting changes, which revision 1.1 makes.
+The table lists what the RTL does with each.
 
 .. list-table::
    :header-rows: 1
@@ -1256,45 +1330,23 @@ The table lists the resulting changes, which revision 1.1 makes.
    * - Module
      - Change
    * - ``c2c_packer``
-     - Remove ``~marker_pending`` from ``take_reissue`` and ``take_issue``.
-       It has no function.
+     - ``~marker_pending`` is removed from ``take_reissue`` and
+       ``take_issue``. It had no function.
    * - ``c2c_mesh_ingress``
-     - Let the second branch of the ``head_class`` update test
-       ``queue_pop`` alone, without the compare of ``queue_count`` with 1.
-       The compare has no function.
+     - The second branch of the ``head_class`` update tests ``queue_pop``
+       alone, without the compare of ``queue_count`` with 1. The compare
+       had no function.
    * - ``c2c_response_table``
      - None. The ``write_enable`` term of entries 32 to 127 has no logic
        function, but it keeps the entry's clock gate closed between
        allocations and so saves clock power.
 
-Revision 1.1 carries the first two changes; the third needs none. Revision
-1.1 is made on the routed database, and the sign-off equivalence check
-compares its netlist with the patched RTL register by register, on each
-register's next state. Both changes alter that next state only in states
-that cannot be reached, so the netlist has to build the new value there
-too. Its third round (run record Revision 1.1 rounds, Round 3) does so:
-
-- In ``c2c_packer`` synthesis built ``take_reissue``, its pop term and the
-  complement of ``take_issue`` each in one gate that reads the marker
-  register. Each of those three gate pins moves from the marker to
-  ``reissue_pending``, an input that the gate already has, which removes the
-  term. The 113 bits of each of the transmit and skid request registers,
-  the two queues' pointers and counts, and the reserve counters and space
-  flags that read those counts (in the packer and in the REQ ingress)
-  follow without a further change.
-- In ``c2c_mesh_ingress`` the next state of the six ``head_class``
-  registers needs the queue's second entry at a pop of the last entry,
-  which synthesis had merged into the registers' update logic. Their whole
-  fan-in cones are taken from the reference netlist (the patched RTL
-  through the frozen synthesis script): each net of a cone that the routed
-  database already has, found by simulating both netlists on the same
-  random patterns, is taken from the database, and the other gates, 47, are
-  copied. The 50 gates of the old cones that then drive nothing are
-  removed.
-
-With the two changes the packer's and the REQ ingress's mutants above no
-longer exist in revision 1.1's RTL; the response table's still does, and
-still survives wherever the mutant check draws it.
+With the two removals the packer's and the REQ ingress's mutants no longer
+exist. On the RTL frozen at commit c7ec15e the mutant check caught 29 of 30
+mutants and 20 of 20 control mutants (run record Release 2.0 function run).
+Its one survivor is the response table's ``write_enable`` term above, at
+line 41 of ``c2c_response_table.v``, and it survives wherever the check
+draws it.
 
 Protocol models
 ~~~~~~~~~~~~~~~

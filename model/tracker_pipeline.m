@@ -6,9 +6,9 @@ const
   QUEUE_DEPTH : 3;
   REISSUE_BOUND : 7;
 
-  -- Drop a RetryAck that comes after a response of its issue (revision
-  -- 1.1). Set it false for revision 1.0, whose far side then sends no beat
-  -- and no late RetryAck.
+  -- Drop a RetryAck that comes after a response of its issue. Set it false
+  -- for release 1.0's tracker, whose far side then sends no beat and no
+  -- late RetryAck.
   LATE_RETRY_CHECK : true;
 
   -- Only this tag takes a CompData beat ahead of its completion, which keeps
