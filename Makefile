@@ -58,7 +58,7 @@ $(eval $(call content_stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.tcl fl
 $(eval $(call content_stamp,pdn,$(RESULTS)/2_1_floorplan.odb flow/pdn.tcl flow/checks.tcl $(SETTINGS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,place,$(RESULTS)/2_2_pdn.odb flow/place.tcl flow/checks.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION)))
 LAYOUT_SCRIPTS := flow/checks.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS) flow/settings/cts.tcl
-$(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb flow/cts.tcl flow/scan_order.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,grt,$(RESULTS)/4_cts.odb flow/route.tcl flow/settings/route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,route,$(RESULTS)/5_1_grt.odb flow/route.tcl flow/settings/route.tcl tools/route_hook.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,finish,$(RESULTS)/5_2_route.odb flow/finish.tcl flow/settings/finish.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
@@ -88,7 +88,7 @@ $(RESULTS)/3_place.def $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(call layout,flow/cts.tcl,$(LOGS)/4_cts.log)
-	@grep -h "^Clock tree:" $(LOGS)/4_cts.log | grep -v " on "
+	@grep -h "^Clock tree:\|^Scan:" $(LOGS)/4_cts.log | grep -v " on "
 	@cat $(REPORTS)/4_cts_summary.txt
 
 # Global and detailed routing are one script, which runs the step that FLOW_STEP names

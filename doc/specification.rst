@@ -570,8 +570,10 @@ the access that waited on it. The raw pin is synchronized into
 cycles, until the notice has cleared and crossed back. In simulation the
 first access to end OKAY completed 36 ns after the pin rose.
 
-Full scan uses 16 chains stitched by location after the first global
-placement. Chain 15 holds the 68 flops of the fabric domain and chains 0 to
+Full scan uses 16 chains stitched by clock gate and location after the
+first global placement, and ordered again by leaf clock net once the clock
+tree is built, so that few shift links join registers whose clocks part
+high in the tree. Chain 15 holds the 68 flops of the fabric domain and chains 0 to
 14 hold the core, about 1,012 flops each, so no chain crosses a clock
 domain and no chain ends on the first stage of a synchronizer. The four
 asynchronous flops of the two reset synchronizers are the only flops

@@ -143,6 +143,7 @@ foreach mode {func shift} {
 }
 set_mode func
 estimate_parasitics -placement
+source $flow_dir/scan_order.tcl
 report_clock_skew -digits 1 > $reports/4_cts_skew.txt
 report_scenes $reports/4_cts_before_repair.txt "Before repair, placement parasitics, propagated clocks"
 

@@ -91,9 +91,10 @@ proc clock_domain {inst} {
   return $name
 }
 
-# Sort the scan flops by domain
+# Sort the scan flops by domain. Spare flops have tied inputs and no clock, and stay out of the chains.
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     dict set flops $inst [clock_domain $inst]
   }
@@ -138,38 +139,143 @@ foreach inst [dict keys $flops] {
 }
 puts "Scan: [dict size $flops] flops, [llength $first_stages] capture from the other domain"
 
-# Order the flops of a chain as a snake through bands of the core
-proc snake_order {insts band_height} {
+# Order a group of flops as a snake through bands along its longer side, from a point. Each band
+# is run from the end nearer to the last flop. Bands of height sqrt(3 A / N) give about the
+# shortest such path through N flops spread over an area A.
+proc snake_order {insts from} {
   set dbu [[ord::get_db_block] getDefUnits]
-  set keyed {}
+  set xs {}
+  set ys {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set band [expr {int($y / ($band_height * $dbu))}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
+    lappend xs $x
+    lappend ys $y
   }
-  lmap item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] { lindex $item 2 }
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $x_min}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $y_min}]
+  set band_height [expr {max($dbu, sqrt(3.0 * ($width + $dbu) * ($height + $dbu) / [llength $insts]))}]
+  set bands {}
+  foreach inst $insts x $xs y $ys {
+    if {$width >= $height} {
+      dict lappend bands [expr {int(($y - $y_min) / $band_height)}] [list $x $x $y $inst]
+    } else {
+      dict lappend bands [expr {int(($x - $x_min) / $band_height)}] [list $y $x $y $inst]
+    }
+  }
+  set best {}
+  set best_length -1
+  foreach direction {-increasing -decreasing} {
+    lassign $from last_x last_y
+    set length 0
+    set order {}
+    foreach band [lsort -integer $direction [dict keys $bands]] {
+      set row [lsort -integer -index 0 [dict get $bands $band]]
+      lassign [lindex $row 0] along first_x first_y
+      lassign [lindex $row end] along end_x end_y
+      if {abs($end_x - $last_x) + abs($end_y - $last_y) < abs($first_x - $last_x) + abs($first_y - $last_y)} {
+        set row [lreverse $row]
+      }
+      foreach item $row {
+        lassign $item along x y inst
+        incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        set last_x $x
+        set last_y $y
+        lappend order $inst
+      }
+    }
+    if {$best_length < 0 || $length < $best_length} {
+      set best $order
+      set best_length $length
+    }
+  }
+  return $best
 }
 
-# Split the core flops into columns of equal count, west to east
+# Find the clock gate behind a flop's clock pin, through buffers and inverters, or the clock port
+# where it has none
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set cell [[$driver getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $cell] && ![string match INV* $cell]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no clock gate or clock port reaches [$inst getName]"
+}
+
+# Group the core flops by clock gate and strip of the core, and the ungated ones also by tile. The
+# two clocks of a link inside a group part only after the gate, so such a link needs no hold
+# buffer, while the tree gives each gate a subtree of its own and one across gates often does.
 set core_flops {}
 set fabric_flops {}
 dict for {inst domain} $flops {
   if {$domain eq [lindex $scan_domains 1]} {
     lappend fabric_flops $inst
   } else {
-    lappend core_flops [list [lindex [$inst getLocation] 0] $inst]
+    lappend core_flops $inst
   }
 }
-set core_flops [lmap item [lsort -index 0 -integer $core_flops] { lindex $item 1 }]
+set strip [expr {$scan_group_width * $dbu}]
+set tile [expr {$scan_ungated_tile_height * $dbu}]
+set groups {}
+foreach inst $core_flops {
+  lassign [$inst getLocation] x y
+  set gate [clock_gate $inst]
+  set key [list $gate [expr {int($x / $strip)}]]
+  if {[$block findBTerm $gate] ne "NULL"} {
+    lappend key [expr {int($y / $tile)}]
+  }
+  dict lappend groups $key $inst
+}
+
+# Order the groups by their centres through the strips, west to east, northward in even strips
+# and southward in odd ones
+set keyed {}
+dict for {key insts} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set column [expr {int($sum_x / [llength $insts] / $strip)}]
+  set centre_y [expr {$sum_y / [llength $insts]}]
+  lappend keyed [list $column [expr {$column % 2 ? -$centre_y : $centre_y}] $key]
+}
+set sequence {}
+set end {0 0}
+foreach item [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] {
+  set order [snake_order [dict get $groups [lindex $item 2]] $end]
+  lappend sequence {*}$order
+  set end [[lindex $order end] getLocation]
+}
+puts "Scan: [dict size $groups] groups of [llength $core_flops] core flops by clock gate and location"
+
+# Cut the sequence into chains of equal length
 set core_chains [expr {$scan_chain_count - 1}]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * [llength $core_flops] / $core_chains}]
-  set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-  dict set chains $chain [snake_order [lrange $core_flops $first $last] $scan_band_height]
+  set first [expr {$chain * [llength $sequence] / $core_chains}]
+  set last [expr {($chain + 1) * [llength $sequence] / $core_chains - 1}]
+  dict set chains $chain [lrange $sequence $first $last]
 }
-dict set chains $scan_fabric_chain [snake_order $fabric_flops $scan_band_height]
+dict set chains $scan_fabric_chain [snake_order $fabric_flops {0 0}]
 
 # Stitch each chain from scan_in to scan_out, so that none ends on a synchronizer's first stage
 set report [open $reports/scan_chains.txt w]

@@ -173,7 +173,7 @@ reason = "held stable by the four-phase handshake from before the request (or ac
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the 16 scan chains are stitched by location after global placement; scan_out is tied low in the RTL until then"
+reason = "the 16 scan chains are stitched after global placement and ordered again after the clock tree; scan_out is tied low in the RTL until then"
 
 # The specification's planned size is 48,000 cells, so hold synthesis to 1.5
 # times that, as the size check does for its own setting.

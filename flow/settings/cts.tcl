@@ -19,3 +19,7 @@ set macro_clock_pins {clk wclk rclk}
 # Repair margins after the tree, in ps
 set cts_setup_margin 10
 set cts_hold_margin 5
+
+# Wire in um that the scan order after the tree spends, at most, to avoid a link whose capture
+# clock arrives later than its launch clock
+set scan_late_capture_cost 10.0

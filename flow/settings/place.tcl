@@ -8,8 +8,10 @@ set scan_chain_count 16
 set scan_fabric_chain 15
 set scan_domains {clk_core clk_fabric}
 
-# Height in um of the bands in which a chain snakes through its column of the core
-set scan_band_height 4.32
+# Width in um of the strips that split the flops of each clock gate into groups, and height in um
+# of the tiles that split the ungated flops further. A link between groups may need a hold buffer.
+set scan_group_width 40.0
+set scan_ungated_tile_height 8.64
 
 # Gates searched back from a flop's data pin for a flop of the other domain
 set scan_capture_depth 4
