@@ -133,9 +133,108 @@ dict for {key iterms} $macro_pins {
 detailed_placement
 global_connect
 
+# Clock arrival at a pin in one scene, midway between early and late as the port budgets take it
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk_core arrival at [get_full_name $pin] in $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {pins scene} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $scene]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Find the clock gates whose registers capture the mesh and adapter inputs
+set ::clock_tree_built 1
+set_mode func
+estimate_parasitics -placement
+set input_registers {}
+foreach pin [get_fanout -from [get_ports -filter "direction == input" {mesh_* d2d_*}] -endpoints_only] {
+  if {[$pin is_top_level_port] || [get_name [$pin port]] ni {D SI}} continue
+  dict set input_registers [get_full_name [$pin instance]] 1
+}
+set port_gates {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set registers {}
+  set captured 0
+  foreach pin [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only] {
+    if {![get_property $pin is_register_clock]} continue
+    lappend registers $pin
+    if {[dict exists $input_registers [get_full_name [$pin instance]]]} {
+      incr captured
+    }
+  }
+  if {$captured > [llength $registers] / 2} {
+    dict set port_gates [get_full_name $gate] $registers
+  }
+}
+
+# Move each of those gates to the ungated tree net nearby that brings its registers closest to
+# the lead asked for at the fast corner, where their hold binds. The port budgets count from the
+# mean arrival, and a port path has no common clock path to credit, so a register at the mean
+# sees the whole early and late derate of its clock as skew on its input.
+set mean_fast [mean_clock_arrival clk_core func_fast]
+set mean_slow [mean_clock_arrival clk_core func_slow]
+dict for {name registers} $port_gates {
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set old_net [$clock_pin getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set offset [expr {[mean_arrival $registers func_fast] - $mean_fast}]
+  set target [expr {[clock_arrival [get_pins $name/CLK] func_fast] - $cts_port_register_lead - $offset}]
+
+  # Rank the tree nets nearby by their driver's arrival against the target, and time the best few
+  set candidates {}
+  foreach net [$block getNets] {
+    if {$net eq $old_net || ![string match clknet_* [$net getName]] || [ungated_port $net] ne "clk_core"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      lassign [$driver getLocation] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $cts_port_gate_reach * $dbu} continue
+      set arrival [clock_arrival [get_pins [$driver getName]/Y] func_fast]
+      lappend candidates [list [expr {abs($arrival - $target)}] $net]
+    }
+  }
+  set best [list $old_net $offset [expr {[mean_arrival $registers func_slow] - $mean_slow}]]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 $cts_port_gate_tries-1] {
+    set net [lindex $candidate 1]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set fast [expr {[mean_arrival $registers func_fast] - $mean_fast}]
+    set slow [expr {[mean_arrival $registers func_slow] - $mean_slow}]
+    if {$slow < -$cts_port_register_lead_max} continue
+    if {abs($fast + $cts_port_register_lead) < abs([lindex $best 1] + $cts_port_register_lead)} {
+      set best [list $net $fast $slow]
+    }
+  }
+  lassign $best net fast slow
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts [format "Clock tree: %s on %s, its %d registers %.1f ps from the mean at the fast corner (%.1f before), %.1f at the slow" \
+    $name [$net getName] [llength $registers] $fast $offset $slow]
+
+  # Take out tree buffers that no longer drive anything
+  while {$old_net ne $net && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    set above [[$driver findITerm A] getNet]
+    puts "Clock tree: [$driver getName] drives nothing now and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $above
+  }
+}
+estimate_parasitics -placement
+
 # Time against the built tree. The port budgets count from the registers' mean clock arrival,
 # so the constraints are read again now that the tree is there.
-set ::clock_tree_built 1
 read_mode_constraints
 foreach mode {func shift} {
   set_mode $mode
@@ -147,10 +246,12 @@ source $flow_dir/scan_order.tcl
 report_clock_skew -digits 1 > $reports/4_cts_skew.txt
 report_scenes $reports/4_cts_before_repair.txt "Before repair, placement parasitics, propagated clocks"
 
-# Repair slew, load and fanout, then setup and hold in every scene
+# Repair slew, load and fanout, then setup in every scene, and hold where the settings give a margin
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+if {$cts_hold_margin ne ""} {
+  repair_timing -hold -hold_margin $cts_hold_margin
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -33,6 +33,29 @@ dict for {layer adjustment} $routing_layer_adjustment {
 }
 set block [ord::get_db_block]
 
+# Give the SRAM clock pins a larger hold uncertainty while hold is repaired, and take it off
+# again for the reports. Sign-off extracts the SRAM clock nets a few ps later than this flow does.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $macro_clock_pins {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      lappend sram_clock_pins [get_pins [$inst getName]/$pin]
+    }
+  }
+}
+proc sram_hold_uncertainty {value} {
+  foreach mode {func shift} {
+    set_mode $mode
+    if {$value eq ""} {
+      unset_clock_uncertainty -hold $::sram_clock_pins
+    } else {
+      set_clock_uncertainty -hold $value $::sram_clock_pins
+    }
+  }
+  set_mode func
+}
+
 if {$step eq "global"} {
   # Route on the gcell grid, which fails on any overflow
   global_route -verbose
@@ -42,7 +65,9 @@ if {$step eq "global"} {
   # Repair on global route parasitics, then route again around the moved cells
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin
-  repair_timing -hold -hold_margin $route_hold_margin
+  sram_hold_uncertainty $sram_hold_uncertainty
+  repair_timing -hold -hold_margin $global_route_hold_margin
+  sram_hold_uncertainty ""
   detailed_placement
   check_placement -verbose
   global_connect
@@ -68,9 +93,11 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
 
 # Run the place and route tool's own steps after the detailed route, where the make include names
 # them: mending of markers and timing repair on extracted parasitics
+sram_hold_uncertainty $sram_hold_uncertainty
 if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
 }
+sram_hold_uncertainty ""
 global_connect
 
 # Count the markers that the router's check finds, and keep the database before extraction,
