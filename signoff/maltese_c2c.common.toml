@@ -185,3 +185,13 @@ max = 72000
 [[goal]]
 figure = "bench_link_gbps"
 min = 64.45
+
+# Synthesis lets a register store the complement of its RTL value, as every flop has only QN and
+# would otherwise need an inverter behind it. The rtl check cannot pair such registers, so these
+# units' next states rest on its random runs; the project's equivalence check proves the placed
+# netlist equal to the RTL register by register, in either polarity.
+[[retimed]]
+registers = ["u_mesh_egress.*", "u_mesh_ingress.*", "u_packer.*", "u_tracker.*", "u_write_data_store.*",
+  "u_unpacker.*", "u_response_table.*", "u_register_block.*", "u_fabric_reset_sync.*", "u_mesh_link.*",
+  "u_request_store.*", "u_reverse_map.*"]
+reason = "synthesis stores the complement in these units' QN-only flops to save the inverter behind QN; the registers keep their names, and the project's equivalence check proves the placed netlist equal to the RTL"

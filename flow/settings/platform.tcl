@@ -33,6 +33,12 @@ proc corner_liberty {corner flavours} {
 # DFFHQx4 and the falling-edge flops have no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*}
 
+# Inverting gates of fractional drive that synthesis alone may use, so that
+# logic can read a flop's QN without an inverter between. The narrowest
+# drives (xp33 and below) stay out, as do the repair steps of the layout.
+set synthesis_inverting_cells {AOI*xp5_* AOI*xp67_* OAI*xp5_* OAI*xp67_* O2A1O1Ixp5_* NAND*xp5_* NAND*xp67_*
+  NAND*xp75_* NOR*xp67_* NOR*xp75_*}
+
 # Cells that only the netlist's own instances or the scan swap may bring in. Flops stay LVT,
 # as the stage budget assumes LVT scan flops.
 set synthesis_dont_use_cells {SDF* ICG* DFFASRHQN* DFFHQN*_ASAP7_75t_R}
