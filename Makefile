@@ -56,7 +56,7 @@ $(MACRO_LEF): scripts/macro_lef.tcl
 $(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc flow/settings/platform.tcl $(MACRO_LEF),$(SYNTHESIS_VERSION)))
 $(eval $(call content_stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.tcl flow/checks.tcl constraints/func.sdc $(SETTINGS) $(MACRO_LEF),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,pdn,$(RESULTS)/2_1_floorplan.odb flow/pdn.tcl flow/checks.tcl $(SETTINGS),$(LAYOUT_VERSION)))
-$(eval $(call content_stamp,place,$(RESULTS)/2_2_pdn.odb flow/place.tcl flow/checks.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,place,$(RESULTS)/2_2_pdn.odb flow/place.tcl flow/spares.tcl flow/checks.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION)))
 LAYOUT_SCRIPTS := flow/checks.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS) flow/settings/cts.tcl
 $(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb flow/cts.tcl flow/scan_order.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,grt,$(RESULTS)/4_cts.odb flow/route.tcl flow/settings/route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))

@@ -262,7 +262,8 @@ the logic's reset and holds every clock gate open. The flops that gate the
 port handshake outputs in a core reset stay on the synchronizer and are
 controlled by the scan chains. ``scan_en`` high shifts the 16 chains at up
 to 100 MHz. The four asynchronous flops of the reset synchronizers are the
-only flops outside the chains. In functional operation ``test_mode`` and
+only functional flops outside the chains. The 24 spare flops (Spare cells)
+stand outside them too. In functional operation ``test_mode`` and
 ``scan_en`` must be held low.
 
 .. list-table::
@@ -293,6 +294,351 @@ functional mode they carry no function and are constrained to a tenth of
 the base period (98 ps on ``clk_core`` in both revisions, 400 ps for chain
 15 on ``clk_fabric``)
 so that they stay timed.
+
+Spare cells
+-----------
+
+The base layout carries 565 spare cells in 19 clusters for a logic fix in
+metal alone, about 1% of its placed cells. The Specification (Spare cells)
+derives the count and the mix. The databases signed off for release 1.0 and
+revision 1.1 were built before the spare cells were added and carry none.
+
+Each cluster is a compact array of a few um around its centre. A grid
+cluster holds the small kit, and each of the five focus clusters holds the
+large kit at the centroid of the registers of a region where late fixes are
+likely. The table gives each centre in um from the die's lower left corner,
+as placed after global placement, and the cells by kind. The placement
+stage writes the same table to ``build/flow/reports/3_place_spares.txt``
+(``flow/spares.tcl``), so it follows the layout as built.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+   :widths: 14 12 6 6 6 6 6 6 7 6 7 6 6 8
+
+   * - Cluster
+     - Centre x, y
+     - INV
+     - BUF
+     - NAND
+     - NOR
+     - AND
+     - OR
+     - AOI, OAI
+     - AO22
+     - XOR, XNOR
+     - Flops
+     - Ties
+     - Cells
+   * - ``tile_0_0``
+     - 20.1, 39.5
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_1_0``
+     - 55.2, 45.8
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_2_0``
+     - 91.7, 50.9
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_3_0``
+     - 127.3, 56.9
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_4_0``
+     - 160.3, 53.8
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_6_0``
+     - 239.1, 54.7
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_0_1``
+     - 28.2, 81.6
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_1_1``
+     - 52.3, 87.1
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_2_1``
+     - 95.6, 82.7
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_3_1``
+     - 128.5, 86.5
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_4_1``
+     - 163.1, 85.6
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_5_1``
+     - 204.2, 93.8
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_6_1``
+     - 237.5, 89.3
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``tile_7_1``
+     - 269.9, 96.8
+     - 3
+     - 1
+     - 3
+     - 2
+     - 1
+     - 1
+     - 4
+     - 1
+     - 1
+     - 1
+     - 2
+     - 20
+   * - ``grant_pick``
+     - 42.9, 85.8
+     - 6
+     - 3
+     - 12
+     - 5
+     - 8
+     - 2
+     - 10
+     - 3
+     - 3
+     - 2
+     - 3
+     - 57
+   * - ``tracker``
+     - 139.0, 81.0
+     - 6
+     - 3
+     - 12
+     - 5
+     - 8
+     - 2
+     - 10
+     - 3
+     - 3
+     - 2
+     - 3
+     - 57
+   * - ``tag_alloc``
+     - 139.3, 83.5
+     - 6
+     - 3
+     - 12
+     - 5
+     - 8
+     - 2
+     - 10
+     - 3
+     - 3
+     - 2
+     - 3
+     - 57
+   * - ``packer``
+     - 51.4, 52.2
+     - 6
+     - 3
+     - 12
+     - 5
+     - 8
+     - 2
+     - 10
+     - 3
+     - 3
+     - 2
+     - 3
+     - 57
+   * - ``req_ingress``
+     - 104.0, 77.1
+     - 6
+     - 3
+     - 12
+     - 5
+     - 8
+     - 2
+     - 10
+     - 3
+     - 3
+     - 2
+     - 3
+     - 57
+   * - all
+     -
+     - 72
+     - 29
+     - 102
+     - 53
+     - 54
+     - 24
+     - 106
+     - 29
+     - 29
+     - 24
+     - 43
+     - 565
+
+Every spare is named ``spare_<cluster>_<kind>_<n>`` (for example
+``spare_tag_alloc_nand2_4``), and the tie cells ``spare_<cluster>_tiehigh_<n>``
+and ``spare_<cluster>_tielow_<n>``, each driving a net of its own name.
+Inputs of NOR, OR and OAI gates are tied high and all others low. Every
+gate output is open. The gates, tie cells and tie nets are dont_touch in
+the database. The spare flops (``SDFHx1``) have their clock pin on a leaf
+net of the ``clk_core`` tree, and D, SI and SE tied low.
+
+To use spares in a fix, you change metal and vias from M1 to M7 only. The
+cells, their places, the fill and the M8 and M9 grid stay as they are, so
+the base layers are reused. For each spare that the fix uses:
+
+#. Clear dont_touch on the spare and on the tie nets that you change.
+#. Take each input that the fix drives off its tie net and connect it to
+   the fix's net.
+#. Put each input that the fix leaves unused in a term that it uses at the
+   non-controlling level, high for an AND input (NAND, AND and the AND terms
+   of AOI and AO22 gates) and low for an OR input (NOR, OR and the OR terms
+   of OAI gates). For most kinds that is the cluster's other tie cell. A
+   whole unused term of an AOI, OAI or AO22 gate stays on its tie.
+#. Connect the output pin, which has no net yet, to the loads.
+
+Then route the changed nets in detail with the other nets held, check the
+router's markers and write the database, netlist and views again. A spare
+flop needs no clock routing. If you use one as a register, it stays outside
+the scan chains unless the fix also stitches it into one in metal, which
+changes that chain's length. The fix is signed off against its patched RTL,
+with a ``[frozen]`` table that keeps ``base_layers``, ``pins``, ``outline``
+and ``clock_tree``.
 
 Revisions and views
 -------------------
@@ -411,6 +757,9 @@ Open items
 * The sign-off DRC deck runs on 72 of the die's 360 windows, as the command
   samples them, and the markers in the 16 rules that stock blocks also
   break (68,203 on release 1.0's base layout) are not judged.
+* The databases signed off for release 1.0 and revision 1.1 carry no spare
+  cells, so a fix to them after tape-out needs new base layers as well as
+  metal, because a functional ECO such as revision 1.1's adds placed cells.
 * The timing models do not change when the clock ports lose their driving
   cell: the model writer leaves driving cells out, and its arcs are tables
   over the clock pin's transition. Your own clock slew therefore applies.

@@ -1050,6 +1050,126 @@ which leaves room under the cap for the ECO's Vt swaps. The ECO rounds
 change at most 5% of instances in all, and logic, macro and pin placement,
 the power grid and the clock tree stay frozen.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a late logic fix can be made in
+metal alone. The set is about 1% of the placed cells. Global placement of
+the frozen netlist holds 55,145 placed cells and the final layout about
+64,700, so the set has 565 cells: 522 gates and flops and 43 tie cells, with
+62 um2 of cell area (0.6% of the cells' area).
+
+The mix follows the fixes that this block has needed. Revision 1.1's rounds
+(run record Revision 1.1 rounds) added 1,931 cells: 804 NAND2 and NAND3
+gates (42%), 485 AND2 to AND4 gates (25%), 322 AOI and OAI gates (17%), 197
+other AND-OR and OR-AND gates (10%), 101 buffers (5%), 12 inverters, 8 XNOR
+gates, one NOR2 and one OR2. Most of them repeat one pattern for the 160
+tracker entries, and each round chose its cells freely. A metal fix can use
+only the kinds that stand ready, so NAND, AND, AOI and OAI gates make about
+half of the set's gates, and the rest complete them to any function.
+Inverters and NOR gates give the other polarity, AO22 gates serve as 2:1
+multiplexers because the library has no multiplexer cell, XOR and XNOR
+gates serve compares such as round 1's same-tag compare, buffers drive
+fanout, and a few scan flops hold a new state bit or pipeline stage.
+
+.. list-table:: Kits of spare cells
+   :header-rows: 1
+   :widths: 28 28 14 14 16
+
+   * - Kind
+     - Cell
+     - Grid kit
+     - Focus kit
+     - In the set
+   * - inverter
+     - ``INVx2`` RVT
+     - 3
+     - 6
+     - 72
+   * - buffer
+     - ``BUFx4`` RVT
+     - 1
+     - 3
+     - 29
+   * - NAND2, NAND3
+     - ``NAND2x1``, ``NAND3x1`` RVT
+     - 3, 0
+     - 9, 3
+     - 87, 15
+   * - NOR2
+     - ``NOR2x1`` RVT
+     - 2
+     - 5
+     - 53
+   * - AND2, AND3
+     - ``AND2x2``, ``AND3x1`` RVT
+     - 1, 0
+     - 5, 3
+     - 39, 15
+   * - OR2
+     - ``OR2x2`` RVT
+     - 1
+     - 2
+     - 24
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1`` RVT
+     - 1, 1
+     - 2, 2
+     - 24, 24
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1`` RVT
+     - 1, 1
+     - 3, 3
+     - 29, 29
+   * - AO22 (multiplexer)
+     - ``AO22x1`` RVT
+     - 1
+     - 3
+     - 29
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1`` RVT
+     - 0, 1
+     - 1, 2
+     - 5, 24
+   * - scan flop
+     - ``SDFHx1`` LVT
+     - 1
+     - 2
+     - 24
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1`` LVT
+     - 1, 1
+     - 1, 2
+     - 19, 24
+   * - all
+     -
+     - 20
+     - 57
+     - 565
+
+A grid of 8 by 2 tiles spreads the grid kit over the core, one cluster at
+the centroid of the placed cells of each tile. Two tiles of the south row,
+where the RAMs fill most of the rows, hold fewer than 500 placed cells and
+get none, so there are 14 grid clusters. Each region where late fixes are likely (the
+grant pick, the tracker entries, the tag allocator, the packer and the REQ
+ingress) gets a focus kit at the centroid of its registers, nearly three
+times a grid cluster, on top of the grid. Half the set (285 cells) therefore
+stands in those regions. A centre that falls on a macro or a RAM pin channel
+moves just north of it. The Integration notes (Spare cells) list the
+clusters.
+
+Each input is tied to a tie cell of its cluster, with at most 64 pins on
+one tie cell. Inputs of NOR, OR and OAI gates are tied high and all others
+low, so that each gate's series stack is off and leaks least. Every output
+is open. The gates, tie cells and tie nets are dont_touch, so that no repair
+step resizes, buffers or removes them. The flops are not, because the tree
+builder stops at a flop that it may not change, and their clock pins are on
+``clk_core``, so that each is a sink of the tree like any other register. A
+flop with its clock pin tied low was tried first, and the placement stage's
+constraint check failed on its unclocked clock pin. The repair after the
+tree turns the spare flops RVT, as it does most registers. The spare flops
+stand outside the scan chains.
+
 Departures from the plan
 ------------------------
 

@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
 
 # Place
 global_placement -timing_driven -routability_driven -density $place_density
+source $flow_dir/spares.tcl
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }

@@ -325,8 +325,10 @@ proc clock_port {inst} {
   return ""
 }
 
+# Spare flops stand outside the chains, their scan pins tied low
 set flops {}
 foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} continue
   if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
     dict set flops $inst [clock_port $inst]
   }

@@ -37,19 +37,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set total [tcl::mathop::+ {*}[dict values $lengths]]
 puts "Scan shift: $chain_count chains of $total flops in $report"
 
-# Count the scan flops of the netlist
+# Count the scan flops of the netlist, spare flops aside, which stand outside the chains
 if {![file exists $netlist]} {
   fail "no netlist $netlist"
 }
 set scan_flops 0
+set spare_flops 0
 set channel [open $netlist]
 while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*SDF[A-Za-z0-9_]+_ASAP7_75t_\S+\s} $line]} {
-    incr scan_flops
+  if {[regexp {^\s*SDF[A-Za-z0-9_]+_ASAP7_75t_\S+\s+(\S+)} $line -> name]} {
+    if {[string match spare_* $name]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 close $channel
-puts "Scan shift: $scan_flops scan flops in $netlist"
+puts "Scan shift: $scan_flops scan flops and $spare_flops spare flops in $netlist"
 if {$scan_flops != $total} {
   fail "the chains hold $total flops, the netlist has $scan_flops scan flops"
 }

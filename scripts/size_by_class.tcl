@@ -25,7 +25,8 @@ set block [ord::get_db_block]
 puts "Classes: [llength [$block getInsts]] instances read from $::env(SIZE_DEF)"
 
 # Name the masters and instance prefixes of each class. Repair and the tree builder name the cells
-# they add, while synthesis numbers its cells (_012345_) or names them after their register.
+# they add, while synthesis numbers its cells (_012345_) or names them after their register. Spare
+# cells, tie cells and flops among them, go by their name (spare_*) ahead of every other rule.
 set register_masters {DFF* SDF* DHL* DLL*}
 set gate_masters {ICG*}
 set inverter_masters {INV* CKINV*}
@@ -90,8 +91,8 @@ proc flop_side {inst} {
 }
 
 # Classify every instance, first match first
-set classes {registers {inverters beside registers} {hold buffers} {repair buffers} {clock tree} {clock gates} \
-  {tie cells} logic}
+set classes {{spare cells} registers {inverters beside registers} {hold buffers} {repair buffers} {clock tree} \
+  {clock gates} {tie cells} logic}
 foreach class [concat $classes {macros {taps and fill}}] {
   dict set count $class 0
   dict set area $class 0
@@ -106,7 +107,9 @@ foreach inst [$block getInsts] {
   set master_name [$master getName]
   set name [$inst getName]
   set kind [$master getType]
-  if {$kind in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP_PRE ENDCAP_POST}} {
+  if {[string match spare_* $name]} {
+    set class {spare cells}
+  } elseif {$kind in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP_PRE ENDCAP_POST}} {
     set class {taps and fill}
   } elseif {[$master isBlock]} {
     set class macros

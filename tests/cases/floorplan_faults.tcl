@@ -23,9 +23,10 @@ $macro setPlacementStatus PLACED
 $macro setOrient MX
 $macro setPlacementStatus FIRM
 
-# a chain broken at its tenth flop
+# a chain broken at its tenth flop, spare flops aside
 set count 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[[$inst getMaster] findMTerm SI] ne "NULL" && [incr count] == 10} {
     [$inst findITerm SI] disconnect
     break
