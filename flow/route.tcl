@@ -66,7 +66,11 @@ if {$step eq "global"} {
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin
   sram_hold_uncertainty $sram_hold_uncertainty
-  repair_timing -hold -hold_margin $global_route_hold_margin
+  if {$global_route_hold_margin ne ""} {
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $global_route_hold_margin
+    set_dont_use $hold_delay_cells
+  }
   sram_hold_uncertainty ""
   detailed_placement
   check_placement -verbose
@@ -94,9 +98,11 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
 # Run the place and route tool's own steps after the detailed route, where the make include names
 # them: mending of markers and timing repair on extracted parasitics
 sram_hold_uncertainty $sram_hold_uncertainty
+unset_dont_use $hold_delay_cells
 if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
 }
+set_dont_use $hold_delay_cells
 sram_hold_uncertainty ""
 global_connect
 

@@ -5,12 +5,12 @@
 # horizontal layer over the macros, where the RAMs' 256-bit buses cross the row.
 set routing_layer_adjustment {M2 0.25 M3 0.25 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 
-# Repair margins, in ps. Setup keeps its margin on global routes and after routing. Hold is
-# repaired to 0 on global routes and to 1 ps on extracted parasitics, where the flow's timing
-# agrees with sign-off's to 0.1 ps at the registers: a margin found on placement or global-route
-# parasitics was mostly not needed once the design was routed.
+# Repair margins, in ps. Hold is repaired once, on extracted parasitics after detailed routing,
+# where the flow's hold slack agrees with sign-off's to 0.1 ps at the registers. Repaired on
+# global-route parasitics as well, with no margin, the layout took 2,907 hold buffers against
+# 2,556 (run record Recovery for release 2.0). An empty margin skips the repair on global routes.
 set route_setup_margin 5
-set global_route_hold_margin 0
+set global_route_hold_margin {}
 set route_hold_margin 1
 
 # Hold uncertainty at the SRAM clock pins while hold is repaired: the constraints' 8 ps plus 4 ps,
@@ -19,3 +19,8 @@ set sram_hold_uncertainty 12
 
 # Rounds of timing repair on extracted parasitics after detailed routing, where the tool has it
 set routed_repair_rounds 2
+
+# Delay cells that hold repair alone may use. One HB cell replaces two or three of the BUFx2 that
+# repair otherwise strings on a path, and a hold buffer drives one or two pins, so the fractional
+# drive does not crowd pin access the way it does in logic.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
