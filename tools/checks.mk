@@ -9,5 +9,3 @@ simulate = set -o pipefail; timeout $(CHECK_TIMEOUT_S) poppy sim -f $(1) --top $
 # $(call database_def,DATABASE,DEF,LOG): write the DEF of a layout database
 database_def = DEF_DATABASE=$(1) DEF_FILE=$(2) laypnr -exit -no_init -threads $(CHECK_THREADS) -log $(3) scripts/write_def.tcl > /dev/null 2>&1 || { tail -20 $(3); exit 1; }
 
-# $(call database_netlist,DATABASE,NETLIST,LOG): Verilog netlist of a layout database, without fill
-database_netlist = NETLIST_DATABASE=$(1) NETLIST_FILE=$(2) laypnr -exit -no_init -threads $(CHECK_THREADS) -log $(3) scripts/write_netlist.tcl > /dev/null 2>&1 || { tail -20 $(3); exit 1; }

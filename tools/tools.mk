@@ -32,19 +32,6 @@ define equivalence_check
 	  tail -5 $(abspath $(3))/eqcheck.log; exit $$status
 endef
 
-# $(call equivalence_check_of,DATABASE,FOLDER,LOGS,RTL FILES,STAGES): the same against another copy of the
-# RTL, with the stages that its synthesis wrote
-define equivalence_check_of
-	rm -rf $(2) && mkdir -p $(2)/in
-	gatesyn ref --top maltese_c2c $$(tclsh tools/eqcheck_job.tcl libraries) --remove-port scan_out \
-	  --findings $(2)/in/ref.found -o $(2)/in/ref.v $(4) > $(3)/eqcheck_ref.log 2>&1
-	EQCHECK_DB=$(1) EQCHECK_NETLIST=$(2)/in/net.v \
-	  laypnr -exit -no_init -log $(3)/eqcheck_netlist.log tools/eqcheck_netlist.tcl > /dev/null 2>&1
-	tclsh tools/eqcheck_job.tcl job $(5) $(EQCHECK_BUDGET_S) > $(2)/job.yaml
-	cd $(2) && eqcheck --config job.yaml > $(abspath $(3))/eqcheck.log 2>&1; status=$$?; \
-	  tail -5 $(abspath $(3))/eqcheck.log; exit $$status
-endef
-
 .PHONY: equivalence
 equivalence: $(RESULTS)/3_place.odb
 	$(call equivalence_check,$(RESULTS)/3_place.odb,$(EQCHECK_DIR),$(LOGS))
@@ -53,8 +40,8 @@ equivalence: $(RESULTS)/3_place.odb
 # routing script sources where this names them
 export ROUTE_HOOK := tools/route_hook.tcl
 
-# laypnr's own steps of a functional ECO round (follow_edits, finish_route, repair_routed_timing), which
-# the round scripts source where this names them
+# laypnr's own steps of an ECO round (follow_edits, finish_route, repair_routed_timing), which the
+# round scripts eco/round_N.tcl source where this names them
 export ECO_HOOK := tools/eco_hook.tcl
 
 # $(call stream_out,LOG): GDS of the final database by laypnr's own write_gds, with the cells' layouts
