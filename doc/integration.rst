@@ -304,315 +304,132 @@ derives the count and the mix. The databases signed off for release 1.0 and
 revision 1.1 were built before the spare cells were added and carry none.
 
 Each cluster is a compact array of a few um around its centre. A grid
-cluster holds the small kit, and each of the five focus clusters holds the
-large kit at the centroid of the registers of a region where late fixes are
-likely. The table gives each centre in um from the die's lower left corner,
-as placed after global placement, and the cells by kind. The placement
-stage writes the same table to ``build/flow/reports/3_place_spares.txt``
-(``flow/spares.tcl``), so it follows the layout as built.
+cluster holds the 20-cell kit at the centroid of the cells of one tile of an
+8 by 2 grid over the core. Each of the five focus clusters holds the 57-cell
+kit at the centroid of the registers of a region where late fixes are
+likely: the grant pick, the tracker entries, the tag allocator, the packer
+and the REQ ingress. The Specification (Spare cells) lists the kits. The
+table gives each centre in um from the die's lower left corner, as placed
+after global placement in the clean-checkout build of release 2.0. The
+placement stage writes the same table, with the cells by kind, to
+``build/flow/reports/3_place_spares.txt`` (``flow/spares.tcl``), so it
+follows the layout as built.
 
 .. list-table:: Spare clusters
    :header-rows: 1
-   :widths: 14 12 6 6 6 6 6 6 7 6 7 6 6 8
+   :widths: 30 20 20 15 15
 
    * - Cluster
-     - Centre x, y
-     - INV
-     - BUF
-     - NAND
-     - NOR
-     - AND
-     - OR
-     - AOI, OAI
-     - AO22
-     - XOR, XNOR
-     - Flops
-     - Ties
+     - Kit
+     - Centre x (um)
+     - Centre y (um)
      - Cells
    * - ``tile_0_0``
-     - 20.1, 39.5
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 20.79
+     - 42.53
      - 20
    * - ``tile_1_0``
-     - 55.2, 45.8
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 55.33
+     - 46.09
      - 20
    * - ``tile_2_0``
-     - 91.7, 50.9
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 91.58
+     - 49.16
      - 20
    * - ``tile_3_0``
-     - 127.3, 56.9
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 128.45
+     - 56.90
      - 20
    * - ``tile_4_0``
-     - 160.3, 53.8
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 157.94
+     - 53.50
      - 20
    * - ``tile_6_0``
-     - 239.1, 54.7
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 239.56
+     - 54.84
      - 20
    * - ``tile_0_1``
-     - 28.2, 81.6
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 27.13
+     - 77.93
      - 20
    * - ``tile_1_1``
-     - 52.3, 87.1
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 53.83
+     - 85.47
      - 20
    * - ``tile_2_1``
-     - 95.6, 82.7
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 93.02
+     - 80.77
      - 20
    * - ``tile_3_1``
-     - 128.5, 86.5
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 129.02
+     - 86.77
      - 20
    * - ``tile_4_1``
-     - 163.1, 85.6
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 159.96
+     - 87.33
      - 20
    * - ``tile_5_1``
-     - 204.2, 93.8
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 204.80
+     - 90.34
      - 20
    * - ``tile_6_1``
-     - 237.5, 89.3
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 237.81
+     - 87.65
      - 20
    * - ``tile_7_1``
-     - 269.9, 96.8
-     - 3
-     - 1
-     - 3
-     - 2
-     - 1
-     - 1
-     - 4
-     - 1
-     - 1
-     - 1
-     - 2
+     - grid
+     - 270.38
+     - 100.35
      - 20
    * - ``grant_pick``
-     - 42.9, 85.8
-     - 6
-     - 3
-     - 12
-     - 5
-     - 8
-     - 2
-     - 10
-     - 3
-     - 3
-     - 2
-     - 3
+     - focus
+     - 49.67
+     - 86.92
      - 57
    * - ``tracker``
-     - 139.0, 81.0
-     - 6
-     - 3
-     - 12
-     - 5
-     - 8
-     - 2
-     - 10
-     - 3
-     - 3
-     - 2
-     - 3
+     - focus
+     - 138.28
+     - 81.43
      - 57
    * - ``tag_alloc``
-     - 139.3, 83.5
-     - 6
-     - 3
-     - 12
-     - 5
-     - 8
-     - 2
-     - 10
-     - 3
-     - 3
-     - 2
-     - 3
+     - focus
+     - 130.61
+     - 88.77
      - 57
    * - ``packer``
-     - 51.4, 52.2
-     - 6
-     - 3
-     - 12
-     - 5
-     - 8
-     - 2
-     - 10
-     - 3
-     - 3
-     - 2
-     - 3
+     - focus
+     - 54.00
+     - 53.90
      - 57
    * - ``req_ingress``
-     - 104.0, 77.1
-     - 6
-     - 3
-     - 12
-     - 5
-     - 8
-     - 2
-     - 10
-     - 3
-     - 3
-     - 2
-     - 3
+     - focus
+     - 86.04
+     - 72.23
      - 57
    * - all
      -
-     - 72
-     - 29
-     - 102
-     - 53
-     - 54
-     - 24
-     - 106
-     - 29
-     - 29
-     - 24
-     - 43
+     -
+     -
      - 565
 
 Every spare is named ``spare_<cluster>_<kind>_<n>`` (for example
 ``spare_tag_alloc_nand2_4``), and the tie cells ``spare_<cluster>_tiehigh_<n>``
-and ``spare_<cluster>_tielow_<n>``, each driving a net of its own name.
+and ``spare_<cluster>_tielow_<n>``, which drive the nets ``spare_<cluster>_high_<n>``
+and ``spare_<cluster>_low_<n>``. A net never takes its tie cell's name, since
+Verilog readers refuse an instance and a net of the same name.
 Inputs of NOR, OR and OAI gates are tied high and all others low. Every
 gate output is open. The gates, tie cells and tie nets are dont_touch in
 the database. The spare flops (``SDFHx1``) have their clock pin on a leaf

@@ -140,7 +140,7 @@ proc spare_cluster {name centre_x centre_y kit} {
         set tie [odb::dbInst_create $::block $master spare_${name}_tie${level}_$number]
         $tie setLocation [expr {$centre_x + $number * $pitch}] [expr {$centre_y + ($level eq "high" ? $step : -$step)}]
         $tie setPlacementStatus PLACED
-        set net [odb::dbNet_create $::block spare_${name}_tie${level}_$number]
+        set net [odb::dbNet_create $::block spare_${name}_${level}_$number]
         foreach term [$tie getITerms] {
           if {[$term isOutputSignal]} {
             $term connect $net
