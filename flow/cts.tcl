@@ -252,6 +252,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 if {$cts_hold_margin ne ""} {
   repair_timing -hold -hold_margin $cts_hold_margin
 }
+repair_test_nets
 detailed_placement
 check_placement -verbose
 global_connect

@@ -64,6 +64,7 @@ if {$step eq "global"} {
 
   # Repair on global route parasitics, then route again around the moved cells
   repair_design
+  repair_test_nets
   repair_timing -setup -setup_margin $route_setup_margin
   sram_hold_uncertainty $sram_hold_uncertainty
   if {$global_route_hold_margin ne ""} {

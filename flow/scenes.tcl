@@ -48,3 +48,21 @@ proc report_scenes {file title} {
   }
   close $channel
 }
+
+# Repair slew and load on the nets of the test ports. Under case analysis the timer gives these
+# nets no transition, while sign-off checks their slew all the same, so the cases are lifted for
+# this repair and the constraints read again after it.
+proc repair_test_nets {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+  }
+  set_mode func
+  repair_design -case_ports
+  read_mode_constraints
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}

@@ -80,6 +80,13 @@ names = [
 ]
 reason = "fields that the interface chapter fixes to a constant"
 
+# Opcode[4] of the response flit. Every opcode that the bridge sends on TXRSP (Comp, DBIDResp,
+# CompDBIDResp, ReadReceipt) has bit 4 clear, so synthesis removes the register behind the bit.
+[[allow]]
+what = "constant_output"
+names = ["mesh_txrsp_flit[42]"]
+reason = "Opcode[4] of the response flit: no opcode that the interface chapter lets the bridge send on TXRSP sets it"
+
 # Inputs that the interface chapter says the bridge ignores: AHB-Lite
 # attributes and the low address bits (word accesses only), the write data
 # above the widest register, the zero and opcode fields of the received slots,
