@@ -245,14 +245,11 @@ points for each net.
 The block's static IR drop is held to 3% per rail, measured from these
 sites, with 3 mW charged to each of its ten SRAM macros. That is this
 level's share only: the drop from the package to the sites is the chip's
-and adds to it. Release 1.0's base, in its whole sign-off run (run record
-Base sign-off pass, layout of commit 1f53073), measured 2.48% on VDD and
-2.38% on VSS. The figures are estimates, because the SRAM macros' Liberty is a
-typical view only. The run record Static IR drop of the power grid
-explains the grid change that brought the drop under the limit. The ECO
-revision keeps the grid, and release 1.0's whole sign-off run of it (run
-record Release runs) measured 2.53% on VDD and 2.44% on VSS, a little above
-the base's because the workload runs at the shorter period.
+and adds to it. Release 2.0's base, in its whole sign-off run (run record
+Release 2.0 runs), measured 2.46% on VDD and 2.36% on VSS, and the 1.06 GHz
+revision keeps the same grid. The figures are estimates, because the SRAM
+macros' Liberty is a typical view only. The run record Static IR drop of the
+power grid explains the grid change that brought the drop under the limit.
 
 Test
 ----
@@ -277,7 +274,7 @@ stand outside them too. In functional operation ``test_mode`` and
      - Output
    * - 0 to 14
      - ``clk_core``
-     - 1,046 each
+     - 1,041 each, 1,042 in chains 7 and 14
      - ``scan_in[0]`` to ``scan_in[14]``
      - ``scan_out[0]`` to ``scan_out[14]``
    * - 15
@@ -286,8 +283,9 @@ stand outside them too. In functional operation ``test_mode`` and
      - ``scan_in[15]``
      - ``scan_out[15]``
 
-The chain lengths are those of release 1.0's base layout as its placement
-stage stitched them (15,758 flops in all), and the ECO revision keeps them. The
+The chain lengths are those of release 2.0's base layout (15,685 flops in
+all), and the ECO revision keeps them. Release 1.0 and 1.1 had 1,046 flops
+in each core chain and 15,758 in all. The
 Specification (Resets and test) gives the stitching rules. In shift mode
 the scan ports have 2 ns of the 10 ns period outside the bridge. In
 functional mode they carry no function and are constrained to a tenth of
@@ -547,21 +545,31 @@ Release 1.1 was handed over as three databases, and chip integration took
 revision 1.1, the 1.06 GHz revision with the late RetryAck check added by
 functional ECO. Release 2.0 behaves the same at the ports and registers,
 because its RTL holds that check. Its two databases are built again from
-the RTL, so their netlists, placement, clock trees and routing are new,
-while the outline is held at release 1.0's.
+the RTL, so their netlists, placement, clock trees and routing are new.
 
-The items below change from release 1.1. Release 2.0's figures for them
-are stated here once its sign-off run has measured them.
+What chip integration sees of the block's edge and grid does not change.
+The pins, their order and shapes, the die and core outline, the macro
+placement and the power grid's special nets of release 2.0's base are
+those of release 1.1's base, section for section in the DEF. The LEF
+abstract therefore keeps its pins and obstructions, apart from the routing
+under them.
 
-* Timing views: the Liberty models and SDC of both databases, and the setup
-  and hold margins at the slow and fast corners. In release 1.1 the
-  1.06 GHz revision kept 19.3 ps of setup margin at 943 ps, revision 1.1
-  kept 17.1 ps, and the base kept 56.3 ps at 980 ps, with 5.8 ps and 5.4 ps
-  of hold margin at the fast corner (run record Release 1.1 runs).
-  Release 2.0: not yet measured.
-* Spare cells: release 1.1's databases carry none, so a fix after their
-  tape-out needs new base layers as well as metal. Release 2.0: not yet
-  stated.
+These items change:
+
+* Timing views. The Liberty models, SPEF and SDC of both databases are new.
+  At the slow corner the base keeps 44.9 ps of setup margin at
+  980 ps and the 1.06 GHz revision 7.9 ps at 943 ps, against 56.3 ps
+  and 19.3 ps in release 1.1 (17.1 ps for revision 1.1). Hold keeps
+  4.6 ps at the fast corner in both, against 5.8 ps and 5.4 ps (run
+  records Release 2.0 runs and Release 1.1 runs). If your top was balanced
+  against release 1.1's models, time it again with the new ones.
+* Spare cells. Release 2.0 carries 565 spare cells in 19 clusters (Spare
+  cells), so a logic fix after its tape-out can be made in metal alone.
+  Release 1.1's databases carry none.
+* Cell counts and power. The base holds 62,731 placed cells against
+  65,898, and the workload power at TT is 105.0 mW against 106.5 mW
+  (estimates, as the SRAM figures are). The run record Recovery for
+  release 2.0 gives the causes.
 
 Open items
 ----------
@@ -573,7 +581,8 @@ Open items
   as empty cells and the chip must merge their layout.
 * The sign-off DRC deck runs on 72 of the die's 360 windows, as the command
   samples them, and the markers in the 16 rules that stock blocks also
-  break (68,203 on release 1.0's base layout) are not judged.
+  break (68,925 markers in 18 rules on release 2.0's base layout) are not
+  judged.
 * The databases signed off for release 1.0 and revision 1.1 carry no spare
   cells, so a fix to them after tape-out needs new base layers as well as
   metal, because a functional ECO such as revision 1.1's adds placed cells.

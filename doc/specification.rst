@@ -12,8 +12,8 @@ the bridge restores the requester's source and transaction IDs before they
 leave on the mesh.
 
 The block is one flat level in ASAP7 with ten SRAM macros. The plan put it
-at about 48,000 placed cells, and release 1.0's RTL gave 50,439 synthesized
-and 65,898 placed cells (Tracker size). The base revision is designed to close at 1.02 GHz,
+at about 48,000 placed cells, and release 2.0's RTL gives 51,151 synthesized
+and 62,731 placed cells (Tracker size). The base revision is designed to close at 1.02 GHz,
 and the second revision to reach 1.06 GHz by timing ECO on the routed base
 database. Every limit applies to this one level.
 
@@ -574,10 +574,10 @@ Full scan uses 16 chains stitched by clock gate and location after the
 first global placement, and ordered again by leaf clock net once the clock
 tree is built, so that few shift links join registers whose clocks part
 high in the tree. Chain 15 holds the 68 flops of the fabric domain and chains 0 to
-14 hold the core, about 1,012 flops each, so no chain crosses a clock
+14 hold the core, 1,041 or 1,042 flops each, so no chain crosses a clock
 domain and no chain ends on the first stage of a synchronizer. The four
-asynchronous flops of the two reset synchronizers are the only flops
-outside the chains. The scan ports are in the RTL from the start, with
+asynchronous flops of the two reset synchronizers and the 24 spare flops
+(Spare cells) are the only flops outside the chains. The scan ports are in the RTL from the start, with
 ``scan_out`` tied low until the chains are stitched. Shift runs at 100 MHz
 on both clocks.
 
@@ -880,128 +880,76 @@ allocation and link-read paths.
      - +6.6 ps (``u_tracker.u_tag_alloc``, line candidate to plain
        candidate)
 
-Release 1.0's RTL at 160 entries synthesized to 50,439 cells (15,762
+Release 2.0's RTL at 160 entries synthesizes to 51,151 cells (15,689
 registers and 172 clock gates, the ten macros not counted), and its
-signed-off base layout holds 65,898 placed cells with 10,541 um2 of cell area. These figures
-replace the planned 48,000. They come from the final layout of the flow at
-commit 1f53073, the base sign-off run in the table of runs, split by
-``make size-classes``. Placed cells are every standard cell except taps and
-fill, as the sign-off counts them, and each cell goes to the first class whose
-rule it meets.
+signed-off base layout holds 62,731 placed cells with 9,812 um2 of cell
+area, 565 of them spare cells. These figures replace the planned 48,000.
+They come from the clean-checkout sign-off run of release 2.0 (run record
+Release 2.0 runs), split by ``make size-classes``. Placed cells are every
+standard cell except taps and fill, as the sign-off counts them, and each
+cell goes to the first class whose rule it meets.
 
 .. list-table:: Placed cells of the base layout by class
    :header-rows: 1
-   :widths: 26 12 14 48
+   :widths: 26 12 12 50
 
    * - Class
-     - Cells
-     - Area (um2)
+     - Release 1.1
+     - Release 2.0
      - Rule
+   * - spare cells
+     - none
+     - 565
+     - ``spare_*`` (Spare cells)
    * - registers
      - 15,762
-     - 5,750.5
-     - Flops: 15,503 SDFHx1, 217 SDFHx2, 22 SDFHx3, 16 SDFHx4 and 4
-       DFFASRHQNx1
+     - 15,689
+     - Flops, all scan flops but the four DFFASRHQNx1 of the reset
+       synchronizers
    * - inverters beside registers
      - 6,855
-     - 310.6
+     - 3,035
      - A synthesis inverter driven by a register's QN or driving a
        register's D pin directly
    * - hold buffers
      - 8,201
-     - 643.9
-     - Added by hold repair (``hold*``), 302 of them on macro inputs
+     - 2,604
+     - Added by hold repair (``hold*``)
    * - repair buffers
      - 6,230
-     - 460.8
+     - 7,508
      - Added by timing and port repair (``rebuffer*``, ``output*``,
-       ``input*``, ``load_slew*``), 2,644 of them inverters
+       ``input*``, ``load_slew*``)
    * - clock tree
      - 1,240
-     - 289.3
+     - 1,345
      - ``clkbuf*`` and the ten macro clock buffers
    * - clock gates
      - 172
-     - 112.3
+     - 172
      - ``ICG*``
    * - tie cells
      - 345
-     - 15.1
+     - 334
      - ``TIEHI*``, ``TIELO*``
    * - logic
      - 27,093
-     - 2,959.0
+     - 31,479
      - All other cells
    * - placed cells
      - 65,898
-     - 10,541.3
-     - Taps (4,287), fill and the ten macros (7,909.8 um2) not counted
+     - 62,731
+     - Taps, fill and the ten macros not counted
 
-Synthesis keeps every register's RTL polarity, because the equivalence check
-pairs registers by name, and ASAP7's flops have only an inverted output (QN).
-Of the 6,855 inverters that this leaves beside the registers, 5,142 follow a
-QN, 811 feed a D pin and 902 do both. They are 10.4% of the placed cells and
-2.9% of the cell area, and they take 1.32 mW of the 106.5 mW on the workload
-(at TT, from the workload's activity). On the ten worst setup paths at SS,
-five carry one of them, which adds 15 to 22 ps:
-
-.. list-table:: Inverters beside registers on the ten worst setup paths, SS
-   :header-rows: 1
-   :widths: 56 14 14 16
-
-   * - Endpoint
-     - Slack (ps)
-     - Inverters
-     - Their delay (ps)
-   * - ``u_tracker.u_tags_in_use.count[7]``
-     - 56.3
-     - 0
-     - 0
-   * - ``u_tracker.u_tags_in_use.count[6]``
-     - 56.7
-     - 0
-     - 0
-   * - ``u_packer.ldat_ready``
-     - 62.2
-     - 1
-     - 22.1
-   * - ``u_write_data_store.g_macro[3].u_ram.u_macro``
-     - 66.2
-     - 0
-     - 0
-   * - ``u_byte_enable_store.u_store.u_macro``
-     - 67.8
-     - 1
-     - 22.1
-   * - ``u_register_block.local_completions[8]``
-     - 68.3
-     - 1
-     - 16.0
-   * - ``u_register_block.local_completions[3]``
-     - 68.5
-     - 1
-     - 15.0
-   * - ``u_register_block.local_completions[12]``
-     - 68.6
-     - 0
-     - 0
-   * - ``u_register_block.local_completions[15]``
-     - 69.0
-     - 1
-     - 15.0
-   * - ``u_register_block.local_completions[23]``
-     - 69.7
-     - 1
-     - 15.0
-
-Hold and repair buffers together add 14,431 cells (1,105 um2) to the
-synthesized netlist, and the clock tree adds 1,240 more.
-
-The inverters cost little area and power for their count, and the paths
-that carry one keep 62 ps or more of setup slack at 0.980 ns. An area and
-power recovery after this release would therefore start with the hold
-buffers, which are the larger class, rather than with a synthesis that lets
-registers hold their complement.
+Every flop of the layout has only an inverted output (QN). Release 1.1's
+synthesis kept each register in its RTL polarity, which left an inverter
+beside most of them. Release 2.0's synthesis lets a register store the
+complement where its loads can take it, and may use the inverting gates of
+fractional drive, so that logic reads QN directly. Its scan chains keep to
+one clock gate's registers where they can, and hold is repaired once, on
+extracted parasitics. The run record Recovery for release 2.0 gives the
+causes, the changes and what they cost, and the run record Placed cells by
+class splits both layouts.
 
 Other sizes
 ~~~~~~~~~~~
@@ -1055,9 +1003,10 @@ Spare cells
 
 The layout carries spare cells, so that a late logic fix can be made in
 metal alone. The set is about 1% of the placed cells. Global placement of
-the frozen netlist holds 55,145 placed cells and the final layout about
-64,700, so the set has 565 cells: 522 gates and flops and 43 tie cells, with
-62 um2 of cell area (0.6% of the cells' area).
+the frozen netlist holds 56,240 placed cells, so the set has 565 cells: 522
+gates and flops and 43 tie cells, with 62 um2 of cell area. Repair and the
+clock tree then add about 6,000 cells, and the set ends at 0.9% of the
+routed layout's cells.
 
 The mix follows the fixes that this block has needed. Revision 1.1's rounds
 (run record Revision 1.1 rounds) added 1,931 cells: 804 NAND2 and NAND3
@@ -1259,9 +1208,11 @@ off.
        made by functional ECO on its routed database. Signed off at 943 ps
        (run record Release 1.1 runs).
    * - 2.0
-     - in progress
+     - 5194c8a
      - The base and the 1.06 GHz revision, built from the RTL frozen at
-       commit c7ec15e. Not yet built or signed off.
+       commit c7ec15e, with the recovered hold buffers and inverters and
+       565 spare cells. Signed off at 980 ps and 943 ps from a clean
+       checkout of this commit (run record Release 2.0 runs).
 
 Release 1.0 lacks the late RetryAck check. While the entry is not complete
 it takes a RetryAck that follows a response of its issue as for a first

@@ -14,7 +14,125 @@ not committed). The release figures come from the clean-checkout build of releas
 sign-off run (Release 2.0 runs), split by ``make hold-split`` and ``make size-classes`` as for
 release 1.1.
 
-@RESULTS@
+Release 2.0 meets the four targets on its signed-off base: 136 hold buffers on scan links (at
+most 460), 2,604 hold buffers in all (at most 3,000) with hold at +4.6 ps or more in every scene, 680
+behind the input ports against 2,105, and 3,035 inverters beside the registers (at most 3,400).
+It holds 62,166 placed cells without the spare cells, against the 56,000 expected. The hold
+buffers and inverters fell by 9,417 cells, but synthesis now builds the logic from more, smaller
+gates (4,386 more logic cells for 225 um2 less), and repair added 1,278 more buffers, so the
+cell count fell by 3,732 and the cell area by 6.9%.
+
+.. list-table:: Release 1.1 against release 2.0 (sign-off figures; power at TT on the workload, an estimate)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Release 1.1 base, 980 ps
+     - Release 2.0 base, 980 ps
+     - Release 1.1 revision 1.1, 943 ps
+     - Release 2.0 1.06 GHz revision, 943 ps
+   * - placed cells
+     - 65,898
+     - 62,731 (62,166 without spares)
+     - 67,779
+     - 62,731
+   * - cell area (um2)
+     - 10,541.3
+     - 9,811.6
+     - 10,745.1
+     - 9,811.6
+   * - power on the workload (mW)
+     - 106.5
+     - 105.0
+     - 109.5
+     - 107.8
+   * - setup slack, func SS (ps)
+     - +56.3
+     - +44.9
+     - +17.1
+     - +7.9
+   * - hold slack, func FF (ps)
+     - +5.8
+     - +4.6
+     - +5.4
+     - +4.6
+
+The 1.06 GHz revision of release 1.1 (the base's database at 943 ps) read +19.3 ps of setup,
++5.8 ps of hold and 109.3 mW. Revision 1.1 is the database that chip integration took.
+
+.. list-table:: Placed cells by class, base (``make size-classes`` on the sign-off parasitics)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Release 1.1
+     - Release 2.0
+     - Target
+   * - spare cells
+     - none
+     - 565
+     - about 1% of placed cells
+   * - registers
+     - 15,762
+     - 15,689
+     -
+   * - inverters beside registers
+     - 6,855
+     - 3,035
+     - at most 3,400
+   * - hold buffers
+     - 8,201
+     - 2,604
+     - at most 3,000
+   * - repair buffers
+     - 6,230
+     - 7,508
+     -
+   * - clock tree
+     - 1,240
+     - 1,345
+     -
+   * - clock gates, tie cells
+     - 172, 345
+     - 172, 334
+     -
+   * - logic
+     - 27,093
+     - 31,479
+     -
+   * - placed cells
+     - 65,898
+     - 62,731
+     - about 56,000 without the spare cells
+
+.. list-table:: Hold buffers by kind of path, base (``make hold-split``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind of path
+     - Release 1.1
+     - Release 2.0
+     - Target
+   * - scan shift
+     - 4,631
+     - 136
+     - at most 460
+   * - register to register
+     - 664
+     - 1,226
+     -
+   * - register to macro
+     - 801
+     - 562
+     -
+   * - from input ports
+     - 2,105
+     - 680
+     - fixed in the clock structure
+   * - all
+     - 8,201
+     - 2,604
+     - at most 3,000
 
 Scan links across clock gates
 -----------------------------
@@ -97,12 +215,19 @@ use the HB delay cells, one of which takes the place of two or three BUFx2.
      - 2,907
      - +31.1
      - +8.8
-   * - same, routed repair only (release 2.0)
+   * - same, routed repair only
      - 2,556
      - +31.5
      - +6.2
+   * - release 2.0, with the slew repair of the test-port nets
+     - 2,604
+     - +28.5
+     - +5.1
 
-The routed repair of release 2.0 inserted 2,332 buffers in one pass and left no router marker.
+In release 2.0 the routed repair inserted 2,375 of the 2,604 buffers (2,369 and 6 in its two
+rounds) and left no router marker. The other 229 come from setup and slew repair after the tree
+and on global routes, which mend the hold that their own moves break.
+
 
 Input-port registers behind clock gates
 ---------------------------------------
@@ -118,8 +243,10 @@ RTL stays as it is.
 The clock tree step now moves each clock gate whose registers mostly capture the mesh and adapter
 inputs to an earlier net of the ungated tree nearby, aiming at 10 ps ahead of the mean arrival
 at the fast corner and never more than 39 ps at the slow one, inside sign-off's 49 ps limit on
-port registers. In release 2.0 the three gates moved to -1.0, -9.1 and -12.1 ps at the fast
-corner (-0.5, -20.6 and -22.3 ps at the slow one).
+port registers. In release 2.0 three gates qualify. The REQ ingress's and the unpacker's moved,
+their registers from +3.9 and -0.1 ps to -9.1 and -12.1 ps at the fast corner (-20.6 and
+-22.3 ps at the slow one). The mesh data gate found no net nearer the aim than its own and
+stayed at -1.0 ps.
 
 .. list-table:: Gate moves on the release 2.0 netlist (final databases, hold buffers)
    :header-rows: 1

@@ -243,6 +243,42 @@ after synthesis).
      - not run
      - 0
      - 10,745 (cells only)
+   * - `recovery_2_0`_, release 2.0 flow (5194c8a)
+     - new RTL, scan by clock gate, routed hold repair, gate moves, complement registers, spares
+     - 6_final
+     - +28.5
+     - 0
+     - +5.1
+     - not run
+     - 0
+     - 9,812 (cells only)
+   * - `signoff_release_2_0`_, base (e0e2e51)
+     - clean checkout, whole sign-off, SIGNOFF FAIL: structure, electrical
+     - 6_final
+     - +42.3 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - not run
+     - 0
+     - 9,805 (cells only)
+   * - `signoff_release_2_0`_, base (5194c8a)
+     - clean checkout, whole sign-off, SIGNOFF PASS
+     - 6_final
+     - +44.9 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - not run
+     - 0
+     - 9,812 (cells only)
+   * - `signoff_release_2_0`_, 1.06 GHz (5194c8a)
+     - clean checkout, whole sign-off at 943 ps, round 0 only, SIGNOFF PASS
+     - eco_final
+     - +7.9 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - not run
+     - 0
+     - 9,812 (cells only)
 
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
@@ -254,3 +290,5 @@ after synthesis).
 .. _signoff_release: signoff_release.rst
 .. _r11_rounds: r11_rounds.rst
 .. _signoff_release_1_1: signoff_release_1_1.rst
+.. _recovery_2_0: recovery_2_0.rst
+.. _signoff_release_2_0: signoff_release_2_0.rst

@@ -1,34 +1,34 @@
 name,figure,value
 maltese_c2c,bench_cycles,3288
 maltese_c2c,bench_link_gbps,67.84
-maltese_c2c,cell_area_um2,10541.3
+maltese_c2c,cell_area_um2,9811.64
 maltese_c2c,core_area_um2,33987
 maltese_c2c,die_area_um2,34873
-maltese_c2c,excepted_endpoints,852
+maltese_c2c,excepted_endpoints,850
 maltese_c2c,exceptions,15
-maltese_c2c,hold_slack_ns,0.005757
+maltese_c2c,hold_slack_ns,0.004552
 maltese_c2c,max_delays_ns,10.98
 maltese_c2c,period_ns,0.98
-maltese_c2c,power_mw,106.486
-maltese_c2c,setup_slack_ns,0.056321
-maltese_c2c,synth_cells,50439
-maltese_c2c,timed_endpoints,68301
-maltese_c2c,wire_length_um,707651
+maltese_c2c,power_mw,105.035
+maltese_c2c,setup_slack_ns,0.044936
+maltese_c2c,synth_cells,51151
+maltese_c2c,timed_endpoints,68028
+maltese_c2c,wire_length_um,692386
 maltese_c2c_eco,bench_cycles,3294
 maltese_c2c_eco,bench_link_gbps,67.84
-maltese_c2c_eco,cell_area_um2,10541.3
+maltese_c2c_eco,cell_area_um2,9811.64
 maltese_c2c_eco,core_area_um2,33987
 maltese_c2c_eco,die_area_um2,34873
-maltese_c2c_eco,excepted_endpoints,852
+maltese_c2c_eco,excepted_endpoints,850
 maltese_c2c_eco,exceptions,15
-maltese_c2c_eco,hold_slack_ns,0.005757
+maltese_c2c_eco,hold_slack_ns,0.004552
 maltese_c2c_eco,max_delays_ns,10.943
 maltese_c2c_eco,period_ns,0.943
-maltese_c2c_eco,power_mw,109.303
-maltese_c2c_eco,setup_slack_ns,0.019321
-maltese_c2c_eco,synth_cells,50439
-maltese_c2c_eco,timed_endpoints,68301
-maltese_c2c_eco,wire_length_um,707651
+maltese_c2c_eco,power_mw,107.8
+maltese_c2c_eco,setup_slack_ns,0.007936
+maltese_c2c_eco,synth_cells,51151
+maltese_c2c_eco,timed_endpoints,68028
+maltese_c2c_eco,wire_length_um,692386
 maltese_c2c_r11,bench_cycles,3294
 maltese_c2c_r11,bench_link_gbps,67.84
 maltese_c2c_r11,cell_area_um2,10745.1

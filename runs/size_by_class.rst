@@ -508,3 +508,137 @@ Not checked
   was stopped after 31 minutes there, where OpenROAD took under two.
 - The SRAMs have a typical-only Liberty, so the register to macro figures are estimates.
 - Only the base layout was analyzed.
+
+Release 2.0
+-----------
+
+The tables above are release 1.1's base. Release 2.0's base (run record Release 2.0 runs) was
+split the same way, by ``make size-classes`` and ``make hold-split`` with ``SIGNOFF_RUN`` set to the
+base's folder of the clean-checkout ``make signoff`` of commit 5194c8a, before the release-bar
+runs emptied it. The class list gains a first class, spare cells (instances named ``spare_*``),
+ahead of the others, so the spare flops and tie cells count there and not as registers or tie
+cells. The run record Recovery for release 2.0 gives the causes of each change.
+
+.. list-table:: Placed cells of release 2.0's base by class
+   :header-rows: 1
+   :widths: 34 14 12 14 12 14
+
+   * - Class
+     - Cells
+     - Share
+     - Area (um2)
+     - Share
+     - Power at TT (mW)
+   * - spare cells
+     - 565
+     - 0.9%
+     - 62.2
+     - 0.6%
+     - 0.030
+   * - registers
+     - 15,689
+     - 25.0%
+     - 5,726.3
+     - 58.4%
+     - 13.355
+   * - inverters beside registers
+     - 3,035
+     - 4.8%
+     - 141.7
+     - 1.4%
+     - 0.648
+   * - hold buffers
+     - 2,604
+     - 4.2%
+     - 168.7
+     - 1.7%
+     - 0.632
+   * - repair buffers
+     - 7,508
+     - 12.0%
+     - 539.0
+     - 5.5%
+     - 6.342
+   * - clock tree
+     - 1,345
+     - 2.1%
+     - 313.8
+     - 3.2%
+     - 6.682
+   * - clock gates
+     - 172
+     - 0.3%
+     - 111.9
+     - 1.1%
+     - 0.354
+   * - tie cells
+     - 334
+     - 0.5%
+     - 14.6
+     - 0.1%
+     - 0.000
+   * - logic
+     - 31,479
+     - 50.2%
+     - 2,733.5
+     - 27.9%
+     - 1.189
+   * - placed cells
+     - 62,731
+     -
+     - 9,811.6
+     -
+     - 74.528 with the macros' 45.296
+
+The sign-off count agrees to the cell and to the hundredth of a um2. Of the 3,035 inverters beside
+registers, 2,855 follow a QN, 179 feed a D pin and one does both. As before, repair inverters are
+left out of that class: 1,251 of them touch a register (655 in release 1.1). The repair buffers
+are 5,788 ``rebuffer*``, 853 ``output*``, 722 ``input*`` and 145 ``load_slew*``.
+
+.. list-table:: Hold buffers of release 2.0's base by kind of path
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Kind of path
+     - Buffers
+     - Area (um2)
+     - Sinks
+     - Per sink
+     - Fail without them
+   * - scan shift
+     - 136
+     - 8.0
+     - 121
+     - 1.12
+     - 34
+   * - register to register
+     - 1,226
+     - 73.9
+     - 712
+     - 1.72
+     - 1,119
+   * - register to macro
+     - 562
+     - 36.4
+     - 340
+     - 1.65
+     - 433
+   * - from input ports
+     - 680
+     - 50.4
+     - 573
+     - 1.19
+     - 541
+   * - all
+     - 2,604
+     - 168.7
+     - 1,746
+     -
+     - 2,127
+
+FF binds for 2,554 of them (98.1%). The largest group is now register to register at FF, whose
+sinks lose a median of 34.6 ps to skew; its typical path ends at
+``u_write_data_store.be_write_data[21]``. Without their delay the worst sink of 423 buffers would
+still meet hold, 96 of them on scan links. The shift mode as written reaches 26 of the 1,986 sink
+pins, for the reason given above, and the script again lifts the case analysis on the gates'
+SE pins for its own timing.
