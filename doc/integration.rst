@@ -247,7 +247,7 @@ sites, with 3 mW charged to each of its ten SRAM macros. That is this
 level's share only: the drop from the package to the sites is the chip's
 and adds to it. Release 2.0's base, in its whole sign-off run (run record
 Release 2.0 runs), measured 2.46% on VDD and 2.36% on VSS, and the 1.06 GHz
-revision keeps the same grid. The figures are estimates, because the SRAM
+revision, which keeps the grid, 2.51% and 2.42%. The figures are estimates, because the SRAM
 macros' Liberty is a typical view only. The run record Static IR drop of the
 power grid explains the grid change that brought the drop under the limit.
 
@@ -500,8 +500,8 @@ databases, GDS, SPEF, netlists, LEF, Liberty and SDC all lie under
      - ``signoff/maltese_c2c.toml``
      - ``signoff/maltese_c2c_eco.toml``
    * - Timing figures
-     - run record of its sign-off run, once run
-     - run record 1.06 GHz ECO rounds
+     - run record Release 2.0 runs
+     - run record Release 2.0 runs
 
 The views other than GDS lie in ``build/flow/views`` and
 ``build/eco/views``. The cell is ``maltese_c2c`` in every LEF, Liberty
@@ -534,9 +534,10 @@ and names of the table above. The script itself reads the same settings
 from ``VIEWS_DB``, ``VIEWS_CONSTRAINTS``, ``VIEWS_DIR``, ``VIEWS_NAME`` and
 ``VIEW`` (``common``, ``SS``, ``TT`` or ``FF``).
 
-Release 2.0's databases are not yet built or signed off. The README
-states whether each revision is signed off, and lists any check that is
-still open with its figure and cause.
+Both of release 2.0's databases are signed off, from a clean checkout of
+commit 5194c8a and with the release bars (run record Release 2.0 runs). The
+README states whether each revision is signed off, and lists any check
+that is still open with its figure and cause.
 
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -279,6 +279,15 @@ after synthesis).
      - not run
      - 0
      - 9,812 (cells only)
+   * - `signoff_release_2_0`_, release bars (5194c8a)
+     - ``signoff run --release`` on both configurations, SIGNOFF PASS, record 17 of 17 each
+     - 6_final, eco_final
+     - +44.9, +7.9 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - not run
+     - 0
+     - 9,812 (cells only)
 
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst

@@ -68,7 +68,7 @@ copied into ``runs/signoff.csv``.
      - +4.6, +24.2
    * - IR drop, VDD and VSS (estimate)
      - 2.46, 2.36
-     - not kept (the folder was emptied before it was read)
+     - 2.51, 2.42 (release-bar run)
    * - power on the workload (estimate)
      - 105.0
      - 107.8
@@ -142,7 +142,24 @@ passed in that run as in this one.
 Release bars
 ------------
 
-``signoff run --release`` has not yet been run on this build.
+``signoff run signoff/maltese_c2c.toml --release -j 4`` and the same for the 1.06 GHz revision's
+configuration then ran in the same folder, two minutes apart, with the figures of the record run
+in place (the checkout's ``runs/signoff.csv`` equal to the one committed with this record). Each
+took about 49 minutes and ended SIGNOFF PASS with the release bars, the record check comparing
+every figure with the record:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS maltese_c2c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 290 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS maltese_c2c_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Only the record check differs from the record runs. The release-bar runs emptied the record runs'
+folders, so ``make hold-split`` and ``make size-classes`` read the base's folder before they
+started; the revision's IR figures above come from its release-bar run.
 
 Mutants and coverage
 --------------------
