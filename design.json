@@ -75,10 +75,10 @@
       "+test=responses",
       "+test=partial",
       "+test=errors",
-      "+test=races",
+      "+test=races +also=deactivate_race",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=registers",
+      "+test=registers +also=enable_stall",
       "+test=random +seed=1",
       "+test=tags"
     ]
