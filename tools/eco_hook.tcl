@@ -31,12 +31,3 @@ proc eco_repair_setup {report setup_margin} {
   close $channel
   puts "ECO repair: $markers markers after finish_route"
 }
-
-# Mend the markers that a metal-only route left, without moving or resizing a cell
-proc eco_mend_markers {report} {
-  set markers [finish_route]
-  set channel [open $report w]
-  puts $channel "markers_after_finish_route $markers"
-  close $channel
-  puts "ECO mend: $markers markers after finish_route"
-}

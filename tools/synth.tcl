@@ -20,11 +20,11 @@ set_thread_count 8
 # Registers keep their names but may store the complement, because every
 # flop has only QN and would otherwise need an inverter behind it. The
 # equivalence check proves either polarity; the sign-off RTL check cannot
-# pair such registers and takes their units as retimed.
+# pair such registers, so the configuration lists their groups as retimed.
 set_register_policy free
 
 read_rtl -top maltese_c2c {*}$sources
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+read_sdc -read_dir /opt/signoff $constraints_dir/func.sdc
 
 # Clock gates that test_mode or a constant holds open would otherwise be removed.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
@@ -121,12 +121,6 @@ foreach {key cells} $twins {
   if {[llength $cells] > 1} { set_dont_touch $cells }
 }
 
-# A revision of a released layout keeps the release's polarities, which SYNTH_LIKE lists for
-# every register, so that its netlist pairs with the release's register by register
-if {[info exists ::env(SYNTH_LIKE)]} {
-  set polarity_file $::env(SYNTH_LIKE)
-  puts "Synthesis: polarities of every register from $polarity_file"
-}
 synthesize -effort medium -stages $stages -like $polarity_file
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt

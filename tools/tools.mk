@@ -32,19 +32,6 @@ define equivalence_check
 	  tail -5 $(abspath $(3))/eqcheck.log; exit $$status
 endef
 
-# $(call equivalence_check_of,DATABASE,FOLDER,LOGS,RTL,STAGES): prove the netlist of DATABASE equal
-# to other RTL, whose synthesis left its stages in STAGES
-define equivalence_check_of
-	rm -rf $(2) && mkdir -p $(2)/in
-	gatesyn ref --top maltese_c2c $$(tclsh tools/eqcheck_job.tcl libraries) --remove-port scan_out \
-	  --findings $(2)/in/ref.found -o $(2)/in/ref.v $(4) > $(3)/eqcheck_ref.log 2>&1
-	EQCHECK_DB=$(1) EQCHECK_NETLIST=$(2)/in/net.v \
-	  laypnr -exit -no_init -log $(3)/eqcheck_netlist.log tools/eqcheck_netlist.tcl > /dev/null 2>&1
-	tclsh tools/eqcheck_job.tcl job $(5) $(EQCHECK_BUDGET_S) > $(2)/job.yaml
-	cd $(2) && eqcheck --config job.yaml > $(abspath $(3))/eqcheck.log 2>&1; status=$$?; \
-	  tail -5 $(abspath $(3))/eqcheck.log; exit $$status
-endef
-
 .PHONY: equivalence
 equivalence: $(RESULTS)/3_place.odb
 	$(call equivalence_check,$(RESULTS)/3_place.odb,$(EQCHECK_DIR),$(LOGS))
