@@ -16,8 +16,27 @@ export REPORTS_DIR := $(abspath $(REPORTS))
 RTL := $(sort $(wildcard rtl/*.v))
 SETTINGS := $(addprefix flow/settings/,platform.tcl floorplan.tcl pdn.tcl place.tcl)
 
-# make with no target builds every database to GDS and hand-off views (release 2.0's base and
-# 1.06 GHz revision, and revision 2.1); make signoff adds the own checks and the sign-off command.
+# Speed bins. The base bin (1.02 GHz, 980 ps) reads constraints/. The 1.06 GHz bin (943 ps), which
+# the flow targets, and the 1.10 GHz speed grade (909 ps) read copies with their core period, with
+# design descriptions that name them.
+BINS := build/bins
+BIN_PERIOD_1g06 := 943
+BIN_PERIOD_1g10 := 909
+FLOW_BIN := 1g06
+export FLOW_CONSTRAINTS := $(abspath $(BINS)/$(FLOW_BIN)/constraints)
+FLOW_SDC := $(BINS)/$(FLOW_BIN)/constraints/func.sdc $(BINS)/$(FLOW_BIN)/constraints/shift.sdc
+
+$(BINS)/%/constraints/func.sdc $(BINS)/%/constraints/shift.sdc: constraints/func.sdc constraints/shift.sdc scripts/bin_constraints.py
+	@test -n "$(BIN_PERIOD_$*)" || { echo "No period for bin $*"; exit 1; }
+	python3 scripts/bin_constraints.py $(BIN_PERIOD_$*) $(BINS)/$*/constraints constraints/func.sdc constraints/shift.sdc
+
+$(BINS)/%/design.json: design.json scripts/bin_design.py
+	@test -n "$(BIN_PERIOD_$*)" || { echo "No period for bin $*"; exit 1; }
+	@mkdir -p $(@D)
+	python3 scripts/bin_design.py design.json $(BIN_PERIOD_$*) $(BINS)/$*/constraints > $@
+
+# make with no target builds every database to GDS and hand-off views (the base and the 1.10 GHz
+# speed grade); make signoff adds the own checks and the sign-off command.
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -53,11 +72,11 @@ MACRO_LEF := $(FLOW)/platform/fakeregfile_128x64.lef
 $(MACRO_LEF): scripts/macro_lef.tcl
 	tclsh scripts/macro_lef.tcl $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $@
 
-$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc flow/settings/platform.tcl $(MACRO_LEF),$(SYNTHESIS_VERSION)))
-$(eval $(call content_stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.tcl flow/checks.tcl constraints/func.sdc $(SETTINGS) $(MACRO_LEF),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(FLOW_SDC) flow/settings/platform.tcl $(MACRO_LEF),$(SYNTHESIS_VERSION)))
+$(eval $(call content_stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.tcl flow/checks.tcl $(FLOW_SDC) $(SETTINGS) $(MACRO_LEF),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,pdn,$(RESULTS)/2_1_floorplan.odb flow/pdn.tcl flow/checks.tcl $(SETTINGS),$(LAYOUT_VERSION)))
-$(eval $(call content_stamp,place,$(RESULTS)/2_2_pdn.odb flow/place.tcl flow/spares.tcl flow/checks.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS),$(LAYOUT_VERSION)))
-LAYOUT_SCRIPTS := flow/checks.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS) flow/settings/cts.tcl
+$(eval $(call content_stamp,place,$(RESULTS)/2_2_pdn.odb flow/place.tcl flow/spares.tcl flow/checks.tcl $(FLOW_SDC) $(SETTINGS),$(LAYOUT_VERSION)))
+LAYOUT_SCRIPTS := flow/checks.tcl flow/scenes.tcl $(FLOW_SDC) $(SETTINGS) flow/settings/cts.tcl
 $(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb flow/cts.tcl flow/scan_order.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,grt,$(RESULTS)/4_cts.odb flow/route.tcl flow/settings/route.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
 $(eval $(call content_stamp,route,$(RESULTS)/5_1_grt.odb flow/route.tcl flow/settings/route.tcl tools/route_hook.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_VERSION)))
@@ -185,45 +204,44 @@ ci:
 power-sources: $(RESULTS)/6_final.def
 	CHECK_DEF=$(RESULTS)/6_final.def $(call layout_check,scripts/bump_sources.tcl,$(LOGS)/bump_sources.log)
 
-# The 1.06 GHz revision, by timing ECO on the routed base
+# The 1.10 GHz speed grade, by timing ECO on the routed base
 include eco/eco.mk
 
-# Revision 2.1, a metal-only fix on the routed base with its spare cells
-include eco/r21/r21.mk
+# The base's views at 943 ps, for the 1.06 GHz bin: the same database with that bin's constraints
+BIN_1G06 := $(BINS)/1g06
+.PHONY: bin-1g06
+bin-1g06: $(BIN_1G06)/constraints/func.sdc $(BIN_1G06)/constraints/shift.sdc $(BIN_1G06)/design.json
+$(eval $(call views_rules,views-1g06,$(RESULTS)/6_final.odb,$(BIN_1G06)/constraints,$(BIN_1G06)/views,maltese_c2c_1g06,$(RESULTS)/6_final.gds,$(LOGS)))
 
-# Every database from a clean checkout to GDS and views (release 2.0's base and 1.06 GHz revision,
-# and revision 2.1), the own checks of each, then the sign-off command on each configuration. Two
-# runs go side by side, on 4 cores each, as two peak at about 43 GB: first the two of revision 2.1,
-# then the two of release 2.0. The second of a pair starts ten minutes behind the first, so that
-# their records of figures are not written at once. Each run's exit status goes to
+# Every database from a clean checkout to GDS and views (the base, with views for the 1.02 and
+# 1.06 GHz bins, and the 1.10 GHz speed grade), the own checks of each, then the sign-off command
+# on each configuration. Two runs go side by side, on 4 cores each, as two peak at about 43 GB:
+# the base's two bins first, ten minutes apart so that their records of figures are not written
+# at once, then the speed grade as soon as one of them ends. Each run's exit status goes to
 # build/signoff/NAME.status; make fails when any run fails or leaves no status. The verdict is the
 # command's; OPEN (misses on the pending list) still exits 0.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 4
 SIGNOFF_STAGGER_S := 600
-SIGNOFF_PAIRS := maltese_c2c_r21,maltese_c2c_r21_1g06 maltese_c2c,maltese_c2c_eco
-comma := ,
-SIGNOFF_CONFIGS := $(subst $(comma), ,$(SIGNOFF_PAIRS))
-.PHONY: all signoff model
-all: gds views eco-gds eco-views r21-gds r21-views r21-views-1g06
-	@echo "Built: release 2.0's base and 1.06 GHz revision, and revision 2.1, each to GDS and views"
+SIGNOFF_CONFIGS := maltese_c2c maltese_c2c_1g06 maltese_c2c_1g10
+.PHONY: all signoff
+all: gds views views-1g06 eco-gds eco-views
+	@echo "Built: the base to GDS with views for 1.02 and 1.06 GHz, and the 1.10 GHz speed grade to GDS and views"
 
-signoff: gds views eco-gds eco-views eco-constraints r21-gds r21-views r21-views-1g06 r21-constraints r21-synth
+signoff: gds views views-1g06 bin-1g06 eco-gds eco-views eco-constraints
 	$(MAKE) own-checks
 	$(MAKE) eco-own-checks
-	$(MAKE) r21-own-checks
 	@mkdir -p build/signoff
 	@rm -f $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).status)
-	@echo "Sign-off: $(words $(SIGNOFF_CONFIGS)) configurations in pairs, logs in build/signoff/NAME.log"
+	@echo "Sign-off: $(words $(SIGNOFF_CONFIGS)) configurations, two at a time, logs in build/signoff/NAME.log"
 	run() { signoff run signoff/$$1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/$$1.log 2>&1; \
 	  echo $$? > build/signoff/$$1.status; }; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	  first=$${pair%,*}; second=$${pair#*,}; \
-	  run $$first & \
-	  sleep $(SIGNOFF_STAGGER_S); \
-	  run $$second & \
-	  wait; \
-	done; \
+	run maltese_c2c & \
+	sleep $(SIGNOFF_STAGGER_S); \
+	run maltese_c2c_1g06 & \
+	wait -n; \
+	run maltese_c2c_1g10 & \
+	wait; \
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  cat build/signoff/$$config.log; \
@@ -233,5 +251,6 @@ signoff: gds views eco-gds eco-views eco-constraints r21-gds r21-views r21-views
 	exit $$status
 
 # The two Murphi protocol models, outside CI
+.PHONY: model
 model:
 	$(MAKE) -C model -j 2

@@ -1,11 +1,12 @@
-# 1.06 GHz revision
+# 1.10 GHz speed grade, by timing ECO rounds on the routed base
 
 ECO := build/eco
 ECO_RESULTS := $(ECO)/results
 ECO_REPORTS := $(ECO)/reports
 ECO_LOGS := $(ECO)/logs
-ECO_CONSTRAINTS := $(ECO)/constraints
-ECO_SIGNOFF := eco/../signoff/maltese_c2c_eco.toml
+ECO_CONSTRAINTS := $(BINS)/1g10/constraints
+ECO_SIGNOFF := signoff/maltese_c2c_1g10.toml
+export ECO_CONSTRAINTS_DIR := $(abspath $(ECO_CONSTRAINTS))
 
 # Rounds, each a script eco/round_N.tcl on the previous round's database
 ECO_ROUNDS := $(sort $(patsubst eco/round_%.tcl,%,$(wildcard eco/round_[1-9].tcl)))
@@ -14,23 +15,13 @@ ECO_LAST := $(if $(ECO_ROUNDS),$(ECO_RESULTS)/round_$(lastword $(ECO_ROUNDS)).od
 .PHONY: eco-constraints eco-round0 eco-rounds eco-final eco-gds eco-check-caps eco-check-caps-fails eco-equivalence
 .PHONY: eco-own-checks
 
-# Copies of the base's constraints with the core period patched, and the design description that
-# names them with the 943 ps target
-eco-constraints: $(ECO_CONSTRAINTS)/func.sdc $(ECO)/design.json
+# The bin's constraints and the design description that names them with the 909 ps target
+eco-constraints: $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc $(BINS)/1g10/design.json
 
-$(ECO)/design.json: design.json eco/design.py
-	@mkdir -p $(ECO)
-	python3 eco/design.py design.json > $@
-
-$(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc &: constraints/func.sdc constraints/shift.sdc eco/constraints.patch
-	rm -rf $(ECO)/patch && mkdir -p $(ECO)/patch/constraints $(ECO_CONSTRAINTS)
-	cp constraints/func.sdc constraints/shift.sdc $(ECO)/patch/constraints/
-	patch --batch --forward --quiet -p1 -d $(ECO)/patch < eco/constraints.patch
-	cp $(ECO)/patch/constraints/func.sdc $(ECO)/patch/constraints/shift.sdc $(ECO_CONSTRAINTS)/
-
-# Round 0: the unchanged base at 943 ps, by the sign-off timing group of the revision's configuration
-eco-round0: $(RESULTS)/6_final.def $(ECO_CONSTRAINTS)/func.sdc $(ECO)/design.json
-	signoff run signoff/maltese_c2c_eco.toml -D eco_def=$(RESULTS)/6_final.def -D eco_gds=$(RESULTS)/6_final.gds \
+# Round 0: the unchanged base at 909 ps, by the sign-off timing group of the speed grade's configuration
+eco-round0: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds eco-constraints
+	@mkdir -p $(ECO_LOGS)
+	signoff run $(ECO_SIGNOFF) -D eco_def=$(RESULTS)/6_final.def -D eco_gds=$(RESULTS)/6_final.gds \
 	  --only slack -v --out $(ECO)/signoff_round0 | tee $(ECO_LOGS)/round0.log; test $${PIPESTATUS[0]} -eq 0
 
 # Round N on round N-1's database; a round redoes when the content of what it reads changes
@@ -46,7 +37,7 @@ $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(if $(filter 1,$
 
 eco-rounds: $(ECO_LAST)
 
-# Fill, final checks, DEF, netlist and constraints of the revision
+# Fill, final checks, DEF, netlist and constraints of the speed grade
 $(eval $(call content_stamp,eco_final,$(ECO_LAST) eco/finish.tcl $(ECO_SCRIPTS) $(ECO_CONSTRAINTS)/func.sdc $(ECO_CONSTRAINTS)/shift.sdc,$(LAYOUT_VERSION)))
 eco-final: $(ECO_RESULTS)/eco_final.odb
 
@@ -62,7 +53,7 @@ eco-gds: $(ECO_RESULTS)/eco_final.gds
 $(ECO_RESULTS)/eco_final.gds: $(ECO_RESULTS)/eco_final.odb tools/write_gds.tcl flow/settings/finish.tcl
 	GDS_DATABASE=$(ECO_RESULTS)/eco_final.odb GDS_FILE=$(ECO_RESULTS)/eco_final.gds $(call stream_out,$(ECO_LOGS)/eco_final_gds.log)
 
-# Changed instances, SLVT share, macros and grid of the revision against the base
+# Changed instances, SLVT share, macros and grid of the speed grade against the base
 eco-check-caps: $(ECO_RESULTS)/eco_final.def $(RESULTS)/6_final.def
 	set -o pipefail; python3 scripts/check_eco_caps.py $(RESULTS)/6_final.def $(ECO_RESULTS)/eco_final.def | tee $(ECO_LOGS)/caps.log
 
@@ -82,17 +73,17 @@ eco-check-caps-fails:
 	  { echo "ECO caps with removals allowed did not count the removed instances"; exit 1; }
 	@echo "ECO caps failed on every fault, as it should, and counted removals where they are allowed"
 
-# The revision's netlist proved equal to the RTL, as the base's placed netlist is
+# The speed grade's netlist proved equal to the RTL, as the base's placed netlist is
 ECO_PROOF_DIR = $(realpath $(ECO))/equivalence
 eco-equivalence: $(ECO_RESULTS)/eco_final.odb
 	@mkdir -p $(ECO_LOGS)
 	$(call equivalence_check,$(ECO_RESULTS)/eco_final.odb,$(ECO_PROOF_DIR),$(ECO_LOGS))
 
-# Hand-off views of the revision, by the base's recipe
-$(eval $(call views_rules,eco-views,$(ECO_RESULTS)/eco_final.odb,$(ECO_CONSTRAINTS),$(ECO)/views,maltese_c2c_1g06,$(ECO_RESULTS)/eco_final.gds,$(ECO_LOGS)))
+# Hand-off views of the speed grade, by the base's recipe
+$(eval $(call views_rules,eco-views,$(ECO_RESULTS)/eco_final.odb,$(ECO_CONSTRAINTS),$(ECO)/views,maltese_c2c_1g10,$(ECO_RESULTS)/eco_final.gds,$(ECO_LOGS)))
 
-# Own checks of the revision: caps and equivalence against the base and the RTL, then the base's
-# own checks on the revision's netlist
+# Own checks of the speed grade: caps and equivalence against the base and the RTL, then the base's
+# own checks on the speed grade's netlist
 eco-own-checks: eco-check-caps eco-check-caps-fails eco-equivalence
 	$(MAKE) own-checks CHECK_NETLIST=$(ECO_RESULTS)/eco_final.v CHECKS=$(ECO)/checks
 	@echo "ECO own checks: PASS"

@@ -16,7 +16,7 @@ set reports $build/reports
 set rc_rules $platform_dir/rcx_patterns.rules
 file mkdir $results $reports
 
-# Read a routed database with both corners, and the 943 ps constraints of both modes
+# Read a routed database with both corners, and the speed grade's constraints of both modes
 proc load_eco {database} {
   set slow [corner_liberty SS {LVT RVT SLVT}]
   set fast [corner_liberty FF {LVT RVT SLVT}]
@@ -33,7 +33,7 @@ proc load_eco {database} {
   }
   set ::clock_tree_built 1
   foreach mode {func shift} {
-    read_constraints $::build/constraints/$mode.sdc $mode
+    read_constraints $::env(ECO_CONSTRAINTS_DIR)/$mode.sdc $mode
     set_mode $mode
     set_propagated_clock [all_clocks]
   }

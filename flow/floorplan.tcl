@@ -13,7 +13,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_liberty SS {LVT RVT SLVT}] { read_liberty $lib }
 read_verilog $results/1_synth.v
 link_design maltese_c2c
-read_constraints $flow_dir/../constraints/func.sdc
+read_constraints $constraints_dir/func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

@@ -12,7 +12,7 @@ set reports $::env(REPORTS_DIR)
 # Read the design and constraints
 foreach lib [corner_liberty SS {LVT RVT SLVT}] { read_liberty $lib }
 read_db $results/2_2_pdn.odb
-read_constraints $flow_dir/../constraints/func.sdc
+read_constraints $constraints_dir/func.sdc
 source $platform_dir/setRC.tcl
 dict for {layer resistance} $power_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
@@ -374,4 +374,4 @@ write_verilog $results/3_place.v
 global_route -verbose -allow_congestion
 
 # Check that every query of the shift mode constraints finds its object in the placed netlist
-read_constraints $flow_dir/../constraints/shift.sdc
+read_constraints $constraints_dir/shift.sdc

@@ -21,7 +21,7 @@ proc load_scenes {database} {
 
 # Read the constraints of both modes again, as the port budgets follow the tree once it is built
 proc read_mode_constraints {} {
-  set constraints [file normalize [file join $::flow_dir .. constraints]]
+  set constraints $::constraints_dir
   foreach mode {func shift} {
     read_constraints $constraints/$mode.sdc $mode
   }

@@ -77,7 +77,7 @@ lost their wires and were routed again, globally (392 um) and in detail, with ev
 held. The detailed route left no marker and ``finish_route`` had none to mend. The stage takes
 under 20 seconds on 8 threads.
 
-.. image:: ../doc/images/r21_fix.png
+.. image:: images/r21_fix.png
    :width: 640
 
 The picture shows the macros, every spare cluster and the 10 changed nets with their cells, as

@@ -2,6 +2,13 @@
 
 set platform_dir $::env(PLATFORM_DIR)
 
+# Constraints of the bin that the layout targets: the folder that FLOW_CONSTRAINTS names, which make
+# writes from constraints/ with that bin's core period. A stage that times the design and finds
+# it unset stops on the missing variable.
+if {[info exists ::env(FLOW_CONSTRAINTS)]} {
+  set constraints_dir [file normalize $::env(FLOW_CONSTRAINTS)]
+}
+
 # Technology and cell views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
