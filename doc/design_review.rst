@@ -12,9 +12,10 @@ interface and release 1.0's tracker pipeline, not the RTL change, and ran
 tracker-level cases of its own in a simulator. FR1 to FR4 come from a
 functional review of release 2.0's RTL, which read the Interface chapter,
 the specification and the RTL and worked its cases through the RTL by hand.
-FR1 and FR2 are fixed in revision 2.1 by a metal change on release 2.0's
-routed base database, and FR3 and FR4 in the text. R10 and R11 come from
-the review of that change, which read only the specification, the
+FR1 and FR2 were fixed in metal in revision 2.1, on release 2.0's routed
+base database, and are fixed in the RTL of release 3.0. FR3 and FR4 are
+fixed in the text. R10 and R11 come from
+the review of revision 2.1's change, which read only the specification, the
 Interface chapter and the RTL patch, worked its cases by hand and
 simulated nothing.
 
@@ -241,13 +242,13 @@ simulated nothing.
        and new activation of the inbound link do not release it, and the
        rule on STATUS cannot prevent it.
      - serious
-     - Revision 2.1: ENABLE withholds REQ credits only, so every accepted
-       write gets DAT credits for its beats. A DAT flit that matches no
-       waiting write is already dropped and counted. The Interface chapter
-       keeps the rule on clearing ENABLE for release 2.0 alone, with its
-       limit.
-     - ``enable_stall`` (fails on release 2.0's RTL, passes on revision 2.1's
-       RTL and netlist)
+     - Fixed in metal in revision 2.1 and in the RTL of release 3.0.
+       ENABLE withholds REQ credits only, so every accepted write gets DAT
+       credits for its beats. A DAT flit that matches no waiting write is
+       already dropped and counted. The Interface chapter keeps the rule on
+       clearing ENABLE, with its limit, for releases 2.0 and earlier alone.
+     - ``enable_stall``, a second test of ``registers`` (fails on release
+       2.0's RTL, passes on revision 2.1's RTL and netlist)
    * - FR2
      - The check that the mesh holds no credit is registered from the credit
        counts before the same cycle's handout. In the cycle in which the
@@ -259,10 +260,11 @@ simulated nothing.
        out 7 credits of that kind, and the next DEACTIVATE never ends before
        a core reset.
      - serious
-     - Revision 2.1: the check also needs no credit of either kind handed
-       out in the same cycle.
-     - ``deactivate_race`` (fails on release 2.0's RTL, passes on revision 2.1's
-       RTL and netlist)
+     - Fixed in metal in revision 2.1 and in the RTL of release 3.0. The
+       check also needs no credit of either kind handed out in the same
+       cycle.
+     - ``deactivate_race``, a second test of ``races`` (fails on release
+       2.0's RTL, passes on revision 2.1's RTL and netlist)
    * - FR3
      - REISSUES counts a reissue at the request store's read, not when it
        is sent, while the Interface chapter said that it counted reissues
@@ -307,8 +309,8 @@ simulated nothing.
        acknowledge and for any later change that gates DAT credits again.
        A mutant of the terms survives every bench run that keeps to the
        handshake, and the Specification's mutant list says so.
-     - ``deactivate_race`` fails on release 2.0's RTL; no run tells the
-       terms apart on revision 2.1
+     - ``deactivate_race`` fails on release 2.0's RTL, and no run tells the
+       terms apart on the fixed RTL
    * - R11
      - The same review found a stall outside ENABLE, unchanged from release
        2.0. A mesh that lowers ``mesh_rxlinkactivereq`` while it owes the

@@ -106,10 +106,9 @@ under Integration requirements.
   bridge hands out no DAT credit while the inbound direction deactivates,
   so an accepted write whose beats need more DAT credits than the mesh
   holds keeps its tag until the next activation.
-* After a core reset, software must set CTRL.ENABLE again. Release 2.0
-  hands out no mesh credits until then. Revision 2.1 hands out DAT credits
-  as soon as the inbound link is in RUN and holds back only the REQ
-  credits until ENABLE is set.
+* After a core reset, software must set CTRL.ENABLE again. The bridge
+  hands out DAT credits as soon as the inbound link is in RUN and holds
+  back only the REQ credits until ENABLE is set.
 * ``rst_core_n`` must be asserted again only after STATUS bit 0 reads 1, or
   the adapter's link must be reset with it. The bridge keeps nothing across
   a core reset, so a marker still returning from an earlier reset would be

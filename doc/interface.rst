@@ -13,12 +13,6 @@ This chapter states what you see at the ports and registers. It is written
 to verify from, and it gives once every number and rule that a testbench
 needs. The plan behind it is in the Specification.
 
-The chapter covers release 2.0 and revision 2.1, the metal fix made on
-release 2.0's base database. They differ only in the mesh ingress's
-credits: how CTRL.ENABLE gates them (`Credits`_) and when the inbound
-direction may leave DEACTIVATE (`Link activation`_). Where they differ,
-both are given and each is named.
-
 Ports
 -----
 
@@ -437,22 +431,13 @@ cycle.
 A flit that arrives on REQ or DAT in RUN or DEACTIVATE while the mesh holds
 no credit of that kind is dropped and counted in PROTOCOL_ERRORS.
 
-CTRL.ENABLE gates the credits that the bridge hands out, and here the two
-releases differ.
-
-* In release 2.0, while ENABLE is 0 the bridge hands out no REQ or DAT
-  credits. Credits that the mesh already holds stay valid, and the flits
-  that use them are handled normally. A write that the mesh sends on a REQ
-  credit it still holds is therefore accepted and answered, but its beats
-  can use only the DAT credits that the mesh holds. `Registers`_ gives the
-  rule for clearing ENABLE and its limit.
-* In revision 2.1, while ENABLE is 0 the bridge hands out no REQ credits,
-  and it hands out DAT credits as it does with ENABLE set, up to 8 at the
-  mesh while the inbound direction is in RUN. REQ credits that the mesh
-  already holds stay valid, and the requests that use them are handled
-  normally, so every accepted write gets DAT credits for all its beats. A
-  DAT flit that matches no waiting write is dropped and counted, as at any
-  time (`Opcodes`_).
+CTRL.ENABLE gates the REQ credits only. While ENABLE is 0 the bridge hands
+out no REQ credits, and it hands out DAT credits as it does with ENABLE set,
+up to 8 at the mesh while the inbound direction is in RUN. REQ credits that
+the mesh already holds stay valid, and the requests that use them are
+handled normally, so every accepted write gets DAT credits for all its
+beats. A DAT flit that matches no waiting write is dropped and counted, as
+at any time (`Opcodes`_).
 
 Link activation
 ~~~~~~~~~~~~~~~
@@ -491,26 +476,26 @@ acknowledge signals. For the inbound direction the request is
      - 1
      - 1
      - Credits are handed out, up to 8 of each kind. REQ credits need
-       ENABLE 1, and so do DAT credits in release 2.0 (`Credits`_). Flits
-       are taken.
+       ENABLE 1 (`Credits`_). Flits are taken.
      - Flits are sent against credits.
    * - DEACTIVATE
      - 0
      - 1
      - No new credits are handed out. Flits and credit return flits are
        taken. The bridge lowers ``mesh_rxlinkactiveack`` once the mesh holds
-       no credit of either kind. Release 2.0 can lower it with one credit
-       still at the mesh (see below).
+       no credit of either kind.
      - Not entered by the bridge except through a core reset, which forces
        ``mesh_txlinkactivereq`` low.
 
 The bridge registers ``mesh_rxlinkactivereq`` and then decides each credit
 a cycle ahead of its ``lcrdv`` pulse, so a credit that it hands out in its
 last RUN cycle can reach the mesh up to the third ``clk_core`` edge after
-the request falls, in both releases. The mesh counts such a credit and
-returns it in DEACTIVATE like any other. In revision 2.1 this happens more
-often, since DAT credits are handed out whenever the mesh holds fewer
-than 8, ENABLE or not.
+the request falls. The mesh counts such a credit and returns it in
+DEACTIVATE like any other. This is common on DAT, since DAT credits are
+handed out whenever the mesh holds fewer than 8, ENABLE or not. The bridge
+counts a credit as held by the mesh from the cycle in which it decides to
+hand it out, so such a credit keeps ``mesh_rxlinkactiveack`` high until it
+comes back.
 
 A credit return flit is a REQ flit with Opcode 0x00 (ReqLCrdReturn) or a DAT
 flit with Opcode 0x0 (DataLCrdReturn). It returns one credit to the bridge,
@@ -523,18 +508,6 @@ reset marker (`Link reset marker`_), and ``mesh_rxlinkactivereq`` and
 then raises ``mesh_txlinkactivereq`` and acknowledges
 ``mesh_rxlinkactivereq`` when it rises. The hold keeps the bridge from
 meeting a mesh that still runs on credits from before the reset.
-
-In release 2.0 the check that the mesh holds no credit is registered from
-the credit counts before the same cycle's handout, so it misses a credit
-handed out in the last cycle of RUN. When the mesh holds no credit of
-either kind and the bridge raises a REQ or DAT ``lcrdv`` at the edge after
-the one at which it first samples ``mesh_rxlinkactivereq`` low, the inbound
-direction passes through DEACTIVATE to STOP, and ``mesh_rxlinkactiveack``
-falls at the next edge with that credit at the mesh. The bridge still
-counts the credit as held by the mesh, so the next activation hands out
-only 7 credits of that kind, and the next DEACTIVATE does not end before a
-core reset. Revision 2.1 also requires that no credit
-is handed out in that cycle, so the rule in the table holds.
 
 STATUS bit 1 shows the inbound direction in RUN and STATUS bit 2 the
 outbound direction in RUN.
@@ -1324,8 +1297,8 @@ faster). The testbench must not rely on an exact number of wait states.
      - CTRL
      - RW
      - 0
-     - [0] ENABLE. 0 withholds REQ and DAT credits in release 2.0 and REQ
-       credits only in revision 2.1 (`Credits`_). Other bits read 0.
+     - [0] ENABLE. 0 withholds REQ credits (`Credits`_). Other bits read
+       0.
    * - 0x004
      - NODE_ID
      - RW
@@ -1374,16 +1347,9 @@ taken every chunk. A clear also discards the count of the reissues that
 still wait, so from a clear on REISSUES can be up to 5 below or up to 5
 above the reissues taken since the clear.
 
-In release 2.0, clear ENABLE only while STATUS shows no tags in use. Writes
-that are already accepted still need DAT credits for their beats, and a
-disabled bridge hands out none. This rule does not cover a write that the
-mesh sends after the clear on a REQ credit that it still holds. Such writes
-are accepted, and when they need more beats than the DAT credits at the
-mesh, each write whose beats cannot all be sent keeps its tag until ENABLE
-is set again or a core reset. A deactivation and a new activation of the
-inbound link do not release it. You must therefore also make sure that no
-requester sends the bridge a write after the clear. Revision 2.1 needs no
-rule, and you can clear ENABLE at any time.
+You can clear ENABLE at any time. Requests already accepted, and those that
+the mesh sends on REQ credits it still holds, are handled normally
+(`Credits`_).
 
 Resets
 ------
@@ -1433,8 +1399,7 @@ running.
      - 0 until the inbound link is in RUN and ENABLE is set.
    * - ``mesh_rxdat_lcrdv``
      - 0
-     - Release 2.0: 0 until the inbound link is in RUN and ENABLE is set.
-       Revision 2.1: 0 until the inbound link is in RUN.
+     - 0 until the inbound link is in RUN.
    * - ``mesh_*_flitv``
      - 0
      - 0 until the outbound link is in RUN.
@@ -1649,3 +1614,30 @@ repeat them with their reasons.
   edges, for the bridge to run at full rate.
 * The AHB master presents no transfer to the bridge until the fifth
   ``clk_fabric`` edge after ``rst_fabric_n`` rises.
+
+Releases 2.0 and earlier
+------------------------
+
+Releases 2.0 and earlier differ from this chapter in two points of the
+mesh ingress (Design review FR1 and FR2). Revision 2.1 fixed both in metal
+on release 2.0's base database.
+
+While ENABLE is 0 these releases hand out no DAT credits either, also after
+a core reset. A write that the mesh sends after ENABLE is cleared, on a REQ
+credit it still holds, is accepted, but its beats can use only the DAT
+credits that the mesh holds. When such writes need more beats than that,
+each write whose beats cannot all be sent keeps its tag until ENABLE is set
+again or a core reset, and a deactivation and new activation of the inbound
+link do not release it. With these releases you must clear ENABLE only
+while STATUS shows no tags in use, and make sure that no requester sends
+the bridge a write after the clear.
+
+Their check that the mesh holds no credit is registered from the credit
+counts before the same cycle's handout, so it misses a credit handed out in
+the last cycle of RUN. When the mesh holds no credit of either kind and the
+bridge raises a REQ or DAT ``lcrdv`` at the edge after the one at which it
+first samples ``mesh_rxlinkactivereq`` low, the inbound direction passes
+through DEACTIVATE to STOP, and ``mesh_rxlinkactiveack`` falls at the next
+edge with that credit at the mesh. The bridge still counts the credit as
+held by the mesh, so the next activation hands out only 7 credits of that
+kind, and the next DEACTIVATE does not end before a core reset.

@@ -336,3 +336,7 @@ leave out:
   a response after a RetryAck of its issue. The bridge drops these with
   the checks of the Interface chapter, which the pipeline model does
   not contain.
+
+The mesh link's credits, ENABLE and the link states lie outside both
+models, and the bench cases ``enable_stall`` and ``deactivate_race`` cover
+them (Verification).

@@ -557,9 +557,10 @@ A core reset discards the tracker, the stores' contents and the registers.
 After it the bridge sends a link reset marker, drops every received chunk
 until the far side returns it, and only then activates the mesh link, from
 STOP and only once the mesh's side has been seen in STOP. The bridge then
-stays disabled until software sets ENABLE. A fabric reset alone resets the
-AHB-Lite slave and ends any access in flight, and the core keeps running
-with its configuration unchanged. The Interface chapter (Resets) states
+hands out DAT credits but no REQ credits, so it takes no request, until
+software sets ENABLE. A fabric reset alone resets the AHB-Lite slave and
+ends any access in flight, and the core keeps running with its
+configuration unchanged. The Interface chapter (Resets) states
 what each port does during and after each reset.
 
 The register block learns of a core reset in two ways. The core holds a
@@ -1167,18 +1168,27 @@ the RTL as built.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c7ec15e, which made the late RetryAck check
-(`Grant pick and reissue`_) and the removal of two pieces of logic without
-function (`Mutants without an effect at the ports`_) part of the RTL.
-Release 1.1 had made the same change by functional ECO on a routed
-database, and its new gates took free sites and filler there. The next
-tape-out therefore needs new base layers in any case, so the change goes
-into the RTL and both databases are built from it again. The testbench
-passes all 12 runs on this RTL (run record Release 2.0 function run).
+The RTL of release 3.0 is frozen at commit 231fab7. It is release 2.0's RTL,
+frozen at commit c7ec15e, with the fix of Design review FR1 and FR2 that
+revision 2.1 made in metal: ENABLE withholds REQ credits only, and the
+inbound mesh link leaves DEACTIVATE only once no credit was handed out in the
+cycle before. The testbench passes all 12 runs on this RTL, with the two
+cases of the fix as second tests of ``registers`` and ``races``.
+
+No RTL change for speed was made before the freeze. The base placed and
+routed for 943 ps was timed at 909 ps, the 1.10 GHz speed grade's period,
+and no endpoint failed there on the flow's extracted parasitics (run record
+Release 3.0, section Speed grade assessment before the freeze), so no class
+of path needs a repair beyond the rules of a timing ECO.
 
 From the freeze on, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit message. The outline
 stays that of release 1.0 for every netlist (`Floorplan`_).
+
+Release 2.0's RTL was frozen at commit c7ec15e, which made the late
+RetryAck check (`Grant pick and reissue`_) and the removal of two pieces of
+logic without function (`Mutants without an effect at the ports`_) part of
+the RTL, after release 1.1 had made the same change by functional ECO.
 
 History of releases
 -------------------
@@ -1255,17 +1265,23 @@ targets left the current commit, and release 1.1's commit still holds them.
 Revision 2.1 fixes the two faults of release 2.0's mesh ingress that the
 Design review lists as FR1 and FR2. Clearing ENABLE could leave accepted
 writes stalled, and the inbound mesh link could leave DEACTIVATE with a
-credit at the mesh. The Interface chapter states both releases where they
-differ. The fix is made in metal alone on release 2.0's routed base
-database, with its spare cells (`Spare cells`_), so the base layers, pins,
-outline, macros, power grid and clock tree stay those of release 2.0. The
-RTL change is ``eco/r21/rtl.patch``, which make applies to a copy, and
-``rtl/`` stays release 2.0's. The fix uses 3
+credit at the mesh. The fix is made in metal alone on release 2.0's routed
+base database, with its spare cells (`Spare cells`_), so the base layers,
+pins, outline, macros, power grid and clock tree stay those of release 2.0.
+Its RTL change was a patch in ``eco/r21/`` that make applied to a copy,
+and ``rtl/`` stayed release 2.0's. The fix uses 3
 spare cells and reroutes 10 nets. The revision is
 signed off at 943 ps, with +7.9 ps of setup slack and
 +4.6 ps of hold slack, and at 980 ps, with
 +44.9 ps and +4.6 ps (run record
 Revision 2.1).
+
+Release 3.0 takes the fix into the RTL. ``rtl/`` itself holds it, no patch
+is applied, and the two cases that show the faults are part of the bench
+(`Verification`_). The Interface chapter describes the fixed behaviour and
+gives that of releases 2.0 and earlier in a section of its own. Revision
+2.1's patches, sign-off configurations and make targets have left the
+current commit, and release 2.1's commit still holds them.
 
 
 Verification
@@ -1322,7 +1338,7 @@ together take under 40 s in Verilator.
        beside a CompData beat of its tag in the same chunk, with the beat
        fitting and not. A RetryAck beside a same-tag beat that does not
        count (a write's, a dataless request's, DataID bit 0 set), which is
-       taken.
+       taken. Then ``deactivate_race`` from a new power-up.
    * - ``core_reset``
      - ``rst_core_n`` alone in mid-traffic, asserted between clock edges
        and with the clock stopped. Link reset marker and late responses
@@ -1335,7 +1351,8 @@ together take under 40 s in Verilator.
        after the reset ends.
    * - ``registers``
      - Every register: reset values, read and write, counters and their
-       clear, ENABLE gating the credits.
+       clear, ENABLE gating the REQ credits while the mesh holds 8 DAT
+       credits. Then ``enable_stall`` from a new power-up.
    * - ``random``
      - Random mix of every opcode, size, order, retries and grants, with
        random stalls on ``d2d_tx_ready``, ``d2d_rx_valid`` and the mesh
@@ -1352,15 +1369,12 @@ together take under 40 s in Verilator.
        the next parked entry to leave is the lowest. Each part also runs
        alone as ``upper_tags`` and ``parked_order``.
 
-Revision 2.1's bench is release 2.0's with ``eco/r21/bench.patch``
-applied, which make applies to a copy. Its reference model hands out DAT
-credits with ENABLE clear, the ``registers`` run expects 8 DAT credits and
-no REQ credit with ENABLE clear, and ``errors`` sends its DAT flit without
-a credit in DEACTIVATE, where no credit comes back. It adds two runs.
-A run may add ``+also=NAME`` to run a second test from a new power-up, and
-the sign-off descriptions of revision 2.1 use it to keep the bench at
-twelve runs: ``+test=registers +also=enable_stall`` and ``+test=races
-+also=deactivate_race``.
+A run may add ``+also=NAME`` to run a second test after the first, from a
+new power-up. A bench has twelve runs at most, so the two cases below are
+part of the bench as second tests of ``registers`` and ``races``, run as
+``+test=registers +also=enable_stall`` and
+``+test=races +also=deactivate_race``. Each also runs alone as
+``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -1381,12 +1395,14 @@ twelve runs: ``+test=registers +also=enable_stall`` and ``+test=races
        credit is handed out in the last RUN cycle. The acknowledge may not
        fall while the mesh holds a credit.
 
-Both runs fail on release 2.0's RTL (``make r21-bench-release``) and pass
-on revision 2.1's RTL and netlist (``make r21-bench`` and ``make
-r21-bench-netlist``). The patched bench also no longer checks
-``scan_out`` for unknown values, because a routed netlist started from
-unknown values leaves the chain ends unknown and the Interface chapter
-defines ``scan_out`` in shift mode only.
+Both cases failed on release 2.0's RTL and passed on revision 2.1's RTL
+and netlist (run record Revision 2.1). Every run checks that
+``mesh_rxlinkactiveack`` never falls while the mesh holds a credit. The
+``errors`` run sends its DAT flit without a credit in DEACTIVATE, where no
+DAT credit comes back. The bench does not check ``scan_out`` for unknown
+values, because a routed netlist started from unknown values leaves the
+chain ends unknown and the Interface chapter defines ``scan_out`` in shift
+mode only.
 
 Besides the bench, a short four-state simulation checks that no control
 output is unknown after reset, and a scan shift simulation runs through
@@ -1479,12 +1495,12 @@ Its one survivor is the response table's ``write_enable`` term above, at
 line 41 of ``c2c_response_table.v``, and it survives wherever the check
 draws it.
 
-*Credit terms of credits_home in revision 2.1.* Revision 2.1 adds
-``~req_credit_next & ~dat_credit_next`` to ``credits_home`` in
-``c2c_mesh_ingress`` (Design review FR2). With DAT credits free of ENABLE,
-the DAT count is at least 1 in every RUN cycle after the first, because a
-credit goes out whenever the count is below 8 and the mesh spends at most
-one a cycle. ``credits_home`` therefore already reads 0 in the cycle that
+*Credit terms of credits_home.* ``credits_home`` in ``c2c_mesh_ingress``
+also needs ``~req_credit_next & ~dat_credit_next`` (Design review FR2),
+which revision 2.1 added in metal and release 3.0 holds in the RTL. With
+DAT credits free of ENABLE, the DAT count is at least 1 in every RUN cycle
+after the first, because a credit goes out whenever the count is below 8
+and the mesh spends at most one a cycle. ``credits_home`` therefore already reads 0 in the cycle that
 FR2 names, as long as the mesh keeps ``mesh_rxlinkactivereq`` high until it
 sees the acknowledge, as the Link activation table requires. A mutant that
 removes either term then survives every bench run. The terms stay, because
