@@ -101,7 +101,7 @@ foreach end $ends {
   }
 }
 
-# Describe the worst path of a class: its cells by master, its stages and its clock skew
+# Describe the worst path of a class: its cells by master, its stages and its clock arrivals
 proc describe_path {end} {
   set masters [dict create]
   set stages 0
@@ -143,7 +143,8 @@ foreach entry [lsort -real -index 1 $order] {
   puts $channel [format "  endpoints %d, failing %d  worst slack %.1f ps  TNS %.1f ps" [dict get $data count] \
     [dict get $data failing] [dict get $data wns] [dict get $data tns]]
   puts $channel "  worst: $start -> $finish"
-  puts $channel [format "  %d stages, launch clock %.1f ps, capture clock %.1f ps" $stages $launch $capture]
+  puts $channel [format "  %d stages, first arrival %.1f ps (launch clock and its register), capture clock %.1f ps" \
+    $stages $launch $capture]
   puts $channel "  cells: $cells"
 }
 close $channel
