@@ -340,6 +340,17 @@ puts "Scan: [dict size $chains] chains stitched"
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
+
+# Keep the nets between the data ports and their buffers, so that no later setup repair takes a
+# port's buffer out. Sign-off wants a buffer at each port that switches, and the first base of
+# release 3.0 lost two at the clock tree's repair. The buffers themselves may still be resized.
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  if {[get_full_name $port] in {test_mode scan_en}} continue
+  lappend port_nets {*}[get_nets -quiet -of_objects $port]
+}
+set_dont_touch $port_nets
+puts "Ports: [llength $port_nets] port nets kept from buffer removal"
 detailed_placement
 global_connect
 check_placement -verbose

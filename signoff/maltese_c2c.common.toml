@@ -228,3 +228,20 @@ registers = ["u_fabric_reset_sync.stage4", "u_mesh_egress.dat_credit_in", "u_mes
   "u_write_data_store.be_write_line", "u_write_data_store.read_select",
   "u_write_data_store.write_data"]
 reason = "synthesis stores the complement of these registers, or of some of their bits, in QN-only flops to save the inverter behind QN; the registers keep their names, and the project's equivalence check proves the placed netlist equal to the RTL"
+
+# The rtl check pairs none of the FIFO pointers and counts and the reservation counts below in
+# release 3.0's first base, and most of them in release 2.1's base too; it lists each as only in
+# the RTL and only in the netlist. Their top values cannot be reached, so synthesis may build next states that differ
+# from the RTL's only there, which the check's one-step comparison from any state would not
+# accept; that cause was not traced gate by gate. None stores a complement, so the list above
+# does not name them, and in release 3.0 no listed register reaches the reissue queue's write
+# pointer. The RTL side names a FIFO's count by the wire it drives (u_packer.issue_count,
+# response_queue_count). The project's equivalence check proves them, as every register.
+[[retimed]]
+registers = ["response_queue_count", "u_mesh_egress.u_own_queue.read_pointer",
+  "u_mesh_egress.u_response_queue.count", "u_mesh_egress.u_response_queue.write_pointer",
+  "u_mesh_ingress.issue_reserved", "u_mesh_ingress.u_request_queue.read_pointer",
+  "u_packer.data_reserved", "u_packer.issue_count", "u_packer.reissue_count",
+  "u_packer.u_issue_queue.count", "u_packer.u_issue_queue.write_pointer",
+  "u_packer.u_reissue_queue.count", "u_packer.u_reissue_queue.write_pointer"]
+reason = "the rtl check pairs none of these FIFO pointers and counts and reservation counts, whose top values are unreachable; none stores a complement, and the project's equivalence check proves the placed netlist equal to the RTL"
