@@ -4,6 +4,11 @@ read_db $::env(EQCHECK_DB)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match {scan_out\[*\]} [$bterm getName]]} {
+    # Free the port's net first: placement keeps port nets from buffer removal
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
     $bterm disconnect
     odb::dbBTerm_destroy $bterm
   }
