@@ -271,7 +271,8 @@ proc output_of {inst} {
 
 proc is_repeater {inst} {
   set cell [[$inst getMaster] getName]
-  expr {[string match BUF* $cell] || [string match INV* $cell] || [string match HB* $cell]}
+  expr {[string match BUF* $cell] || [string match INV* $cell] || [string match CKINV* $cell] ||
+    [string match HB* $cell]}
 }
 
 # Scan inputs and scan_out ports that a net reaches through repeaters
