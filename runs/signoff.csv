@@ -1,19 +1,49 @@
 name,figure,value
 maltese_c2c,bench_cycles,3288
 maltese_c2c,bench_link_gbps,67.84
-maltese_c2c,cell_area_um2,9811.64
+maltese_c2c,cell_area_um2,9854.32
 maltese_c2c,core_area_um2,33987
 maltese_c2c,die_area_um2,34873
 maltese_c2c,excepted_endpoints,850
 maltese_c2c,exceptions,15
-maltese_c2c,hold_slack_ns,0.004552
+maltese_c2c,hold_slack_ns,0.004141
 maltese_c2c,max_delays_ns,10.98
 maltese_c2c,period_ns,0.98
-maltese_c2c,power_mw,105.035
-maltese_c2c,setup_slack_ns,0.044936
-maltese_c2c,synth_cells,51151
+maltese_c2c,power_mw,105.294
+maltese_c2c,setup_slack_ns,0.075409
+maltese_c2c,synth_cells,52000
 maltese_c2c,timed_endpoints,68028
-maltese_c2c,wire_length_um,692386
+maltese_c2c,wire_length_um,692620
+maltese_c2c_1g06,bench_cycles,3294
+maltese_c2c_1g06,bench_link_gbps,67.84
+maltese_c2c_1g06,cell_area_um2,9854.32
+maltese_c2c_1g06,core_area_um2,33987
+maltese_c2c_1g06,die_area_um2,34873
+maltese_c2c_1g06,excepted_endpoints,850
+maltese_c2c_1g06,exceptions,15
+maltese_c2c_1g06,hold_slack_ns,0.004141
+maltese_c2c_1g06,max_delays_ns,10.943
+maltese_c2c_1g06,period_ns,0.943
+maltese_c2c_1g06,power_mw,108.069
+maltese_c2c_1g06,setup_slack_ns,0.038409
+maltese_c2c_1g06,synth_cells,52000
+maltese_c2c_1g06,timed_endpoints,68028
+maltese_c2c_1g06,wire_length_um,692620
+maltese_c2c_1g10,bench_cycles,3303
+maltese_c2c_1g10,bench_link_gbps,67.84
+maltese_c2c_1g10,cell_area_um2,9854.72
+maltese_c2c_1g10,core_area_um2,33987
+maltese_c2c_1g10,die_area_um2,34873
+maltese_c2c_1g10,excepted_endpoints,850
+maltese_c2c_1g10,exceptions,15
+maltese_c2c_1g10,hold_slack_ns,0.004141
+maltese_c2c_1g10,max_delays_ns,10.909
+maltese_c2c_1g10,period_ns,0.909
+maltese_c2c_1g10,power_mw,110.881
+maltese_c2c_1g10,setup_slack_ns,0.033702
+maltese_c2c_1g10,synth_cells,52000
+maltese_c2c_1g10,timed_endpoints,68028
+maltese_c2c_1g10,wire_length_um,692636
 maltese_c2c_eco,bench_cycles,3294
 maltese_c2c_eco,bench_link_gbps,67.84
 maltese_c2c_eco,cell_area_um2,9811.64
