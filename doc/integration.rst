@@ -5,35 +5,37 @@ Maltese-C2C is placed four times on each compute die, one for each
 die-to-die link, between the mesh and the die-to-die adapter. Its data ports
 are all on the north edge, the adapter's to the west and the mesh's to the
 east, so the adapter and the mesh stop must abut that edge in the bridge's
-bit order. Release 2.0 is handed over as two routed databases with the
-same pins, outline, power grid and clock tree: the base at 1.02 GHz, and a
-1.06 GHz revision made from it by timing ECO, with the same netlist
-function. Both are built from the RTL with the late RetryAck check.
-Revision 2.1 is release 2.0's base with a fix made in metal alone on its
-spare cells, which ships at both periods (Revisions and views). The
-earlier releases are listed in the Specification (History of releases).
-This chapter lists what the chip around the bridge must provide and what
-it receives. The ports, formats and behaviour themselves are in the
-Interface chapter.
+bit order. Release 3.0 is handed over as two routed databases with the same
+pins, outline, macro placement, power grid and clock tree. The base is
+signed off at two periods, 980 ps for the 1.02 GHz bin and 943 ps for the
+1.06 GHz bin. The 1.10 GHz speed grade, at 909 ps, is made from the routed
+base by timing ECO and has the same netlist function (Bins and views). The
+RTL holds the fix of the mesh ingress that revision 2.1 made in metal
+(Changes from revision 2.1). This chapter lists what the chip around the
+bridge must provide and what it receives. The ports, formats and behaviour
+themselves are in the Interface chapter.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 18 34
+   :widths: 14 13 13 15 15 30
 
    * - Clock
-     - Base revision
-     - ECO revision
+     - 1.02 GHz bin
+     - 1.06 GHz bin
+     - 1.10 GHz speed grade
      - Uncertainty (setup, hold)
      - Notes
    * - ``clk_core``
-     - 0.980 ns (1.02 GHz)
-     - 0.943 ns (1.06 GHz)
+     - 0.980 ns
+     - 0.943 ns
+     - 0.909 ns
      - 30 ps, 8 ps
      - Mesh port and adapter stream. Closed at SS, 0.63 V, 100 C.
    * - ``clk_fabric``
+     - 4 ns (250 MHz)
      - 4 ns (250 MHz)
      - 4 ns (250 MHz)
      - 100 ps, 8 ps
@@ -41,11 +43,13 @@ Clocks
    * - both, shift mode
      - 10 ns (100 MHz)
      - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
      - as above
      - Scan shift with ``scan_en`` high and ``test_mode`` high.
 
-The core period is the only constraint that differs between the
-revisions. The ECO keeps the base's clock tree.
+The core period is the only constraint that differs between the bins. The
+1.02 and 1.06 GHz bins are one database with one clock tree, and the speed
+grade keeps that tree.
 
 The two clocks need no phase relation. An AHB-Lite access is served in the
 core domain, so ``clk_core`` must run for an access to complete. With
@@ -55,8 +59,8 @@ case it ends with ERROR.
 Boundary timing
 ---------------
 
-The chip must meet these shares of the period outside the bridge, in both
-revisions. The bridge registers every port within a few microns of its pin.
+The chip must meet these shares of the period outside the bridge, in every
+bin. The bridge registers every port within a few microns of its pin.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +82,32 @@ revisions. The bridge registers every port within a few microns of its pin.
 Each share is counted from the mean arrival of the port's clock at the
 bridge's registers, not from the clock pin, so the bridge's own insertion
 delay is already allowed for and the chip must balance its side to that
-arrival. The minimum delay is 0 on every port. The handed-over SDC writes
-each delay against the register clock pin whose arrival lies nearest the
-mean (``-reference_pin``). The mesh and adapter shares are on ``clk_core``
-and the AHB-Lite share is on ``clk_fabric``. The scan ports are covered
-under Test.
+arrival. The minimum delay is 0 on every port. The handed-over SDC of each
+bin writes each delay against the register clock pin whose arrival lies
+nearest the mean (``-reference_pin``). The mesh and adapter shares are on
+``clk_core`` and the AHB-Lite share is on ``clk_fabric``. The scan ports are
+covered under Test.
+
+The Liberty models carry the clock tree in their arcs. For planning the
+chip's tree, the mean arrival of each clock at the bridge's registers, from
+the clock pin at the slow corner, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Database
+     - ``clk_core``
+     - ``clk_fabric``
+   * - base (1.02 and 1.06 GHz bins)
+     - 316.7 ps
+     - 86.2 ps
+   * - speed grade (1.10 GHz)
+     - 316.7 ps
+     - 86.2 ps
+   * - release 2.0 and revision 2.1, for comparison
+     - 347.6 ps
+     - 102.3 ps
 
 Resets
 ------
@@ -194,9 +219,10 @@ PHY and the seal ring and carry no pins.
 The table below gives every pin in order along its edge, grouped by bus,
 with its layers and the span of its pin centres. It is generated from the
 routed base layout by ``scripts/pin_order.tcl`` (``make pin-order``). The
-ECO revision keeps every pin where it is, so the table holds for both
-revisions. The supplies are not edge pins: VDD and VSS are the M9 straps
-of the grid, which the LEF abstract carries as pins.
+1.06 GHz bin is the base layout itself and the speed grade keeps every pin
+where it is, so the table holds for all three bins. The supplies are not
+edge pins: VDD and VSS are the M9 straps of the grid, which the LEF
+abstract carries as pins.
 
 .. include:: pin_order.rst
 
@@ -213,10 +239,10 @@ x = (i + 0.5) x 41.63 um and y = (j + 0.5) x 38.88 um from the core's lower
 left corner (i = 0 to 6, j = 0 to 2), each moved to the nearest strap of its
 net.
 
-The sign-off configuration of both revisions feeds the grid at these
-points on M9, in um from the die's lower left corner (``make
-power-sources`` prints them from the routed layout). Each row of sites is
-at the same y for both nets.
+The sign-off configuration of every bin feeds the grid at these points on
+M9, in um from the die's lower left corner (``make power-sources`` prints
+them from the routed layout). Each row of sites is at the same y for both
+nets.
 
 .. list-table::
    :header-rows: 1
@@ -253,11 +279,29 @@ points for each net.
 The block's static IR drop is held to 3% per rail, measured from these
 sites, with 3 mW charged to each of its ten SRAM macros. That is this
 level's share only: the drop from the package to the sites is the chip's
-and adds to it. Release 2.0's base, in its whole sign-off run (run record
-Release 2.0 runs), measured 2.46% on VDD and 2.36% on VSS, and the 1.06 GHz
-revision, which keeps the grid, 2.51% and 2.42%. The figures are estimates, because the SRAM
-macros' Liberty is a typical view only. The run record Static IR drop of the
-power grid explains the grid change that brought the drop under the limit.
+and adds to it. The sign-off run of each bin measured the drop below (run
+record Release 3.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bin
+     - VDD
+     - VSS
+   * - 1.02 GHz, base at 980 ps
+     - 2.47%
+     - 2.36%
+   * - 1.06 GHz, base at 943 ps
+     - 2.52%
+     - 2.42%
+   * - 1.10 GHz speed grade, 909 ps
+     - 2.57%
+     - 2.48%
+
+The figures are estimates, because the SRAM macros' Liberty is a typical
+view only. The run record Static IR drop of the power grid explains the
+grid design that brought the drop under the limit.
 
 Test
 ----
@@ -291,23 +335,23 @@ stand outside them too. In functional operation ``test_mode`` and
      - ``scan_in[15]``
      - ``scan_out[15]``
 
-The chain lengths are those of release 2.0's base layout (15,685 flops in
-all), and the ECO revision keeps them. Release 1.0 and 1.1 had 1,046 flops
-in each core chain and 15,758 in all. The
-Specification (Resets and test) gives the stitching rules. In shift mode
-the scan ports have 2 ns of the 10 ns period outside the bridge. In
-functional mode they carry no function and are constrained to a tenth of
-the base period (98 ps on ``clk_core`` in both revisions, 400 ps for chain
-15 on ``clk_fabric``)
-so that they stay timed.
+The chain lengths are those of release 3.0's base layout
+(15,685 flops in all), and
+the speed grade keeps them. The chains are stitched by location on the new
+placement, so their order differs from release 2.0's and test patterns
+must be generated again. The Specification (Resets and test) gives the
+stitching rules. In shift mode the scan ports have 2 ns of the 10 ns
+period outside the bridge. In functional mode they carry no function and
+are constrained to a tenth of the 1.02 GHz bin's period (98 ps on
+``clk_core`` in every bin, 400 ps for chain 15 on ``clk_fabric``) so that
+they stay timed.
 
 Spare cells
 -----------
 
 The base layout carries 565 spare cells in 19 clusters for a logic fix in
 metal alone, about 1% of its placed cells. The Specification (Spare cells)
-derives the count and the mix. The databases signed off for release 1.0 and
-revision 1.1 were built before the spare cells were added and carry none.
+derives the count and the mix.
 
 Each cluster is a compact array of a few um around its centre. A grid
 cluster holds the 20-cell kit at the centroid of the cells of one tile of an
@@ -316,14 +360,14 @@ kit at the centroid of the registers of a region where late fixes are
 likely: the grant pick, the tracker entries, the tag allocator, the packer
 and the REQ ingress. The Specification (Spare cells) lists the kits. The
 table gives each centre in um from the die's lower left corner, as placed
-after global placement in the clean-checkout build of release 2.0. The
-placement stage writes the same table, with the cells by kind, to
+after global placement in the clean-checkout build of release 3.0's base.
+The placement stage writes the same table, with the cells by kind, to
 ``build/flow/reports/3_place_spares.txt`` (``flow/spares.tcl``), so it
 follows the layout as built.
 
-.. list-table:: Spare clusters
+.. list-table:: Spare clusters of release 3.0's base
    :header-rows: 1
-   :widths: 30 20 20 15 15
+   :widths: 26 14 20 20 20
 
    * - Cluster
      - Kit
@@ -332,100 +376,100 @@ follows the layout as built.
      - Cells
    * - ``tile_0_0``
      - grid
-     - 20.79
-     - 42.53
+     - 20.69
+     - 40.39
      - 20
    * - ``tile_1_0``
      - grid
-     - 55.33
-     - 46.09
+     - 56.39
+     - 47.02
      - 20
    * - ``tile_2_0``
      - grid
-     - 91.58
-     - 49.16
+     - 92.72
+     - 50.90
      - 20
    * - ``tile_3_0``
      - grid
-     - 128.45
+     - 128.54
      - 56.90
      - 20
    * - ``tile_4_0``
      - grid
-     - 157.94
-     - 53.50
+     - 158.75
+     - 54.82
      - 20
    * - ``tile_6_0``
      - grid
-     - 239.56
-     - 54.84
+     - 238.94
+     - 54.67
      - 20
    * - ``tile_0_1``
      - grid
-     - 27.13
-     - 77.93
+     - 27.33
+     - 76.41
      - 20
    * - ``tile_1_1``
      - grid
-     - 53.83
-     - 85.47
+     - 55.95
+     - 85.91
      - 20
    * - ``tile_2_1``
      - grid
-     - 93.02
-     - 80.77
+     - 95.82
+     - 80.50
      - 20
    * - ``tile_3_1``
      - grid
-     - 129.02
-     - 86.77
+     - 128.86
+     - 87.43
      - 20
    * - ``tile_4_1``
      - grid
-     - 159.96
-     - 87.33
+     - 160.52
+     - 86.44
      - 20
    * - ``tile_5_1``
      - grid
-     - 204.80
-     - 90.34
+     - 204.37
+     - 91.51
      - 20
    * - ``tile_6_1``
      - grid
-     - 237.81
-     - 87.65
+     - 237.94
+     - 87.55
      - 20
    * - ``tile_7_1``
      - grid
-     - 270.38
-     - 100.35
+     - 270.08
+     - 97.28
      - 20
    * - ``grant_pick``
      - focus
-     - 49.67
-     - 86.92
+     - 53.11
+     - 83.80
      - 57
    * - ``tracker``
      - focus
-     - 138.28
-     - 81.43
+     - 138.54
+     - 81.52
      - 57
    * - ``tag_alloc``
      - focus
-     - 130.61
-     - 88.77
+     - 130.79
+     - 85.96
      - 57
    * - ``packer``
      - focus
-     - 54.00
-     - 53.90
+     - 55.47
+     - 51.49
      - 57
    * - ``req_ingress``
      - focus
-     - 86.04
-     - 72.23
+     - 84.78
+     - 72.29
      - 57
-   * - all
+   * - total
      -
      -
      -
@@ -455,264 +499,224 @@ the base layers are reused. For each spare that the fix uses:
    whole unused term of an AOI, OAI or AO22 gate stays on its tie.
 #. Connect the output pin, which has no net yet, to the loads.
 
-Then route the changed nets in detail with the other nets held, check the
-router's markers and write the database, netlist and views again. A spare
-flop needs no clock routing. If you use one as a register, it stays outside
-the scan chains unless the fix also stitches it into one in metal, which
-changes that chain's length. The fix is signed off against its patched RTL,
-with a ``[frozen]`` table that keeps ``base_layers``, ``pins``, ``outline``
-and ``clock_tree``.
+Then route again every net whose pins change, with the other nets held.
+These are the nets of the fix, the nets that lose a load and the tie nets
+that lose a spare input, which would otherwise keep a stub to the old pin.
+Check the router's markers and write the database, netlist and views again.
+A spare flop needs no clock routing. If you use one as a register, it stays
+outside the scan chains unless the fix also stitches it into one in metal,
+which changes that chain's length.
 
-Revision 2.1 followed this procedure with three additions, which the
-procedure above now needs:
+The fix is signed off against its patched RTL, with a ``[frozen]`` table
+that keeps ``base_layers``, ``pins``, ``outline`` and ``clock_tree``.
+Synthesize the patched RTL for the equivalence reference with the register
+polarities of the routed netlist, because synthesis may otherwise store the
+complement of a different set of registers, and no check pairs a register
+with its complement. Before the masks are released, compare the fixed GDS
+with the base's layer by layer and the two DEF files cell by cell, fill
+included. No layer other than M1 to M7 and V1 to V6 may differ, and no cell
+may be added, removed, resized or moved. The run record Revision 2.1 shows
+how these steps were done on release 2.0's base. Their scripts left the
+current commit with that revision, and release 2.1's commit holds them.
 
-* Synthesize the patched RTL for the ``equiv`` reference with the
-  release's register polarities. Without them synthesis chose the other
-  polarity for 779 of the 15,685 registers, which no check pairs with the
-  routed netlist. ``make r21-synth`` gives synthesis the polarity of every
-  register of release 2.0's netlist (``SYNTH_LIKE``), and ``make
-  r21-polarity`` fails if any register differs.
-* Route again every net whose pins change, not only the nets of the fix:
-  the nets that lose a load and the tie nets that lose a spare input keep
-  a stub to the old pin otherwise. Revision 2.1 destroyed the wires of its
-  10 such nets, routed them globally and in detail with every other wire
-  held, and the router left no marker.
-* Check the masks. ``make r21-check-masks`` compares the two GDS files
-  layer by layer, and fails if a layer other than M1 to M7 and V1 to V6
-  differs. ``make r21-check-caps`` compares the two DEF files, fill
-  included, and fails on any cell added, removed, resized or moved.
+Bins and views
+--------------
 
-Revision 2.1 uses three spares of cluster ``tile_4_1``, the nearest to the
-changed logic. The credit counters, the credit registers and
-``credits_home`` lie at x 171 um and y 99 um, beside the mesh link, and the
-REQ ingress focus cluster is 110 um away from them, against 25 um for
-``tile_4_1``. Its wiring is ``eco/r21/spares.tcl``, which traces the
-changed logic from the register names and stops if any cell on the way is
-not the one it expects.
-
-.. list-table:: Spares used by revision 2.1
-   :header-rows: 1
-   :widths: 30 16 22 32
-
-   * - Spare
-     - Cell
-     - Drives
-     - Function
-   * - ``spare_tile_4_1_inv_2``
-     - INVx2
-     - ``r21_rx_link_run``
-     - ``rx_link_run`` for ``dat_credit_next``, in place of
-       ``rx_link_run & enable``
-   * - ``spare_tile_4_1_nor2_1``
-     - NOR2x1
-     - ``r21_no_credit_handout``
-     - no REQ or DAT credit handed out in this cycle
-   * - ``spare_tile_4_1_and2_0``
-     - AND2x2
-     - ``r21_req_credits_home``
-     - no REQ credit at the mesh and none handed out, into
-       ``credits_home``
-
-After revision 2.1, 562 of the 565 spare cells remain, tie cells
-included. Cluster ``tile_4_1`` keeps 17 of its 20. Of the kinds that the
-fix used, it keeps 2 INV and 1 NOR2 and no AND2, so the next fix there
-takes its AND2 from a neighbouring cluster, such as ``tag_alloc``. The other 18 clusters
-keep all of theirs.
-
-Revisions and views
--------------------
-
-Every database is handed over with its sign-off configuration. The ECO
-revision also comes with its record of rounds, which gives WNS, TNS, hold
-slack and changed instances for each round. Every view is built by make
-from a checkout with the installed tools, and none is committed:
-databases, GDS, SPEF, netlists, LEF, Liberty and SDC all lie under
-``build/``.
+Release 3.0 ships in three bins from two databases. The base database is
+signed off twice, at 980 ps for the 1.02 GHz bin and at 943 ps for the
+1.06 GHz bin, each with its own constraints and views. The 1.10 GHz speed
+grade is a database of its own, made from the routed base by timing ECO
+rounds (``eco/round_N.tcl``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 13 8 23 22 15 19
 
-   * - View
-     - Base, 1.02 GHz
-     - ECO revision, 1.06 GHz
-   * - make target
-     - ``make views``
-     - ``make eco-views``
-   * - Database
+   * - Bin
+     - Period
+     - Database
+     - Configuration
+     - Views name
+     - View folder
+   * - 1.02 GHz (base)
+     - 980 ps
      - ``build/flow/results/6_final.odb``
-     - ``build/eco/results/eco_final.odb``
-   * - GDS
-     - ``build/flow/results/6_final.gds``
-     - ``build/eco/results/eco_final.gds``
-   * - LEF abstract
-     - ``build/flow/views/maltese_c2c.lef``
-     - ``build/eco/views/maltese_c2c_1g06.lef``
-   * - Liberty
-     - ``maltese_c2c_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``maltese_c2c_1g06_SS.lib``, ``_TT.lib``, ``_FF.lib``
-   * - Netlist
-     - ``maltese_c2c.v``
-     - ``maltese_c2c_1g06.v``
-   * - SPEF
-     - ``maltese_c2c_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - ``maltese_c2c_1g06_SS.spef``, ``_TT.spef``, ``_FF.spef``
-   * - SDC
-     - ``maltese_c2c_func.sdc``, ``maltese_c2c_shift.sdc``
-     - ``maltese_c2c_1g06_func.sdc``, ``maltese_c2c_1g06_shift.sdc``
-   * - Sign-off configuration
      - ``signoff/maltese_c2c.toml``
-     - ``signoff/maltese_c2c_eco.toml``
-   * - Timing figures
-     - run record Release 2.0 runs
-     - run record Release 2.0 runs
+     - ``maltese_c2c``
+     - ``build/flow/views/``
+   * - 1.06 GHz
+     - 943 ps
+     - ``build/flow/results/6_final.odb``
+     - ``signoff/maltese_c2c_1g06.toml``
+     - ``maltese_c2c_1g06``
+     - ``build/bins/1g06/views/``
+   * - 1.10 GHz (speed grade)
+     - 909 ps
+     - ``build/eco/results/eco_final.odb``
+     - ``signoff/maltese_c2c_1g10.toml``
+     - ``maltese_c2c_1g10``
+     - ``build/eco/views/``
 
-The views other than GDS lie in ``build/flow/views`` and
-``build/eco/views``. The cell is ``maltese_c2c`` in every LEF, Liberty
-and netlist, so the revisions can replace each other at the top. Only the
-Liberty library names tell them apart (``maltese_c2c_SS`` and
-``maltese_c2c_1g06_SS``).
+Each view folder holds the LEF abstract (``NAME.lef``), the netlist
+(``NAME.v``), the SDC of both modes (``NAME_func.sdc``,
+``NAME_shift.sdc``), and the Liberty model and SPEF of each corner
+(``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``, and the same with
+``.spef``), where NAME is the views name. The GDS stands beside the
+database: ``build/flow/results/6_final.gds`` for both bins of the base and
+``build/eco/results/eco_final.gds`` for the speed grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Bin
+     - make target
+     - Constraints
+   * - 1.02 GHz (base)
+     - ``make views``
+     - ``constraints/``
+   * - 1.06 GHz
+     - ``make views-1g06``
+     - ``build/bins/1g06/constraints/``, written by make from
+       ``constraints/`` with a core period of 943 ps
+       (``scripts/bin_constraints.py``)
+   * - 1.10 GHz (speed grade)
+     - ``make eco-views``
+     - ``build/bins/1g10/constraints/``, written the same way with 909 ps
+
+Every database is handed over with its sign-off configuration, and every
+view is built by make from a checkout with the installed tools. None is
+committed: databases, GDS, SPEF, netlists, LEF, Liberty and SDC all lie
+under ``build/``. ``make`` with no target builds both databases to GDS and
+the views of all three bins.
+
+The two bins of the base are written from one database, so their LEF,
+netlist and SPEF carry the same content and they share one GDS. Their SDC
+differ only where the core period enters, and each Liberty model is written
+with its own bin's constraints. The cell is ``maltese_c2c`` in every LEF,
+Liberty and netlist, so the bins can replace each other at the top. Only
+the Liberty library names tell them apart (``maltese_c2c_SS``,
+``maltese_c2c_1g06_SS`` and ``maltese_c2c_1g10_SS``).
+
+The speed grade's rounds only resize cells, swap their Vt, add buffers and
+move cells. The logic, the macros, the pins, the power grid and the clock
+tree stay the base's, at most 5% of the instances may change across all
+rounds, and at most 28% of the cells may be SLVT. Its one round resized
+130 cells and moved 8, 0.22% of the instances, and 2.51% of its cells are
+SLVT. The speed grade comes with its record of rounds, which
+gives WNS, TNS, hold slack and changed instances for each round (run record
+Release 3.0).
 
 The views are written from the routed database by ``flow/views.tcl``: the
 abstract, the netlist and the SDC of both modes in one session, and the
 SPEF and Liberty of each corner in a session of its own, with only that
 corner's cell Liberty loaded. Each corner's SPEF is extracted in its own
-session and the model is timed on that file. The kit has one set of extraction rules, so the
-three SPEF files carry the same capacitance on every net. The Liberty
-models are of the functional mode. They are written from a copy of the
-functional constraints in which the clock ports have no driving cell and
-every other input keeps ``BUFx4_ASAP7_75t_R``, as in sign-off. Their arcs
-are tables over the clock pin's transition, so your own clock slew
-applies. They leave out the path exceptions that end at a clock, such as
-the bounds of the clock crossings, so they can be tighter than the block's
-own sign-off. The SDC files are written after the constraints are read on
-the routed database with the tree built, so every port delay names its
-reference register.
+session and the model is timed on that file. The kit has one set of
+extraction rules, so the three SPEF files carry the same capacitance on
+every net. The Liberty models are of the functional mode. They are written
+from a copy of the functional constraints in which the clock ports have no
+driving cell and every other input keeps ``BUFx4_ASAP7_75t_R``, as in
+sign-off. Their arcs are tables over the clock pin's transition, so your
+own clock slew applies. They leave out the path exceptions that end at a
+clock, such as the bounds of the clock crossings, so they can be tighter
+than the block's own sign-off. The SDC files are written after the
+constraints are read on the routed database with the tree built, so every
+port delay names its reference register.
 
-One set of make rules serves both revisions. The Makefile's macro
+One set of make rules serves every bin. The Makefile's macro
 ``views_rules`` takes the target name, the database, the folder with
 ``func.sdc`` and ``shift.sdc``, the output folder, the base name of the
-files, the GDS and the log folder. ``make views`` is the base's call of it,
-and ``make eco-views`` the ECO revision's, with the database, constraints
-and names of the table above. The script itself reads the same settings
-from ``VIEWS_DB``, ``VIEWS_CONSTRAINTS``, ``VIEWS_DIR``, ``VIEWS_NAME`` and
+files, the GDS and the log folder. ``make views``, ``make views-1g06`` and
+``make eco-views`` are its three calls, with the databases, constraints and
+names of the tables above. The script itself reads the same settings from
+``VIEWS_DB``, ``VIEWS_CONSTRAINTS``, ``VIEWS_DIR``, ``VIEWS_NAME`` and
 ``VIEW`` (``common``, ``SS``, ``TT`` or ``FF``).
 
-Both of release 2.0's databases are signed off, from a clean checkout of
-commit 5194c8a and with the release bars (run record Release 2.0 runs). The
-README states whether each revision is signed off, and lists any check
-that is still open with its figure and cause.
+The README states whether each bin is signed off, and lists any check that
+is still open with its figure and cause.
 
-Revision 2.1 is one layout, the base's with the fix in metal, that ships
-at both periods. It has a set of views for each, written by the same
-macro from the same database with the base's constraints and with the
-1.06 GHz revision's.
+Changes from revision 2.1
+-------------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
+Release 3.0 has revision 2.1's function. The fix of Design review FR1 and
+FR2, which revision 2.1 made in metal on three spare cells, is now part of
+the RTL, so nothing changes at the ports and registers. A chip that moves
+from release 2.0 sees the two differences that the Interface chapter lists
+under Releases 2.0 and earlier.
 
-   * - View
-     - Revision 2.1 at 1.02 GHz
-     - Revision 2.1 at 1.06 GHz
-   * - make target
-     - ``make r21-views``
-     - ``make r21-views-1g06``
-   * - Database
-     - ``build/r21/results/r21_final.odb``
-     - the same
-   * - GDS
-     - ``build/r21/results/r21_final.gds``
-     - the same
-   * - Other views
-     - ``build/r21/views/maltese_c2c_r21*``
-     - ``build/r21/views_1g06/maltese_c2c_1g06_r21*``
-   * - Sign-off configuration
-     - ``signoff/maltese_c2c_r21.toml``
-     - ``signoff/maltese_c2c_r21_1g06.toml``
-   * - Timing figures
-     - run record Revision 2.1
-     - run record Revision 2.1
+The layout is new. The netlist is synthesized again from the RTL and placed
+and routed anew, so every layer of the GDS differs from release 2.0's and
+revision 2.1's, and a tape-out of release 3.0 needs a full mask set.
+Revision 2.1 kept release 2.0's base layers and its M8 and M9, and changed
+only M1 to M7 and V1 to V6.
 
-Masks that revision 2.1 changes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make r21-check-masks`` compares release 2.0's base GDS with revision
-2.1's, cell by cell and layer by layer, and writes this table. Only metal
-and via layers from M1 to M7 differ, so the tape-out of revision 2.1
-reuses every base layer and the M8 and M9 masks of release 2.0. A shape
-that differs inside a placed cell, or a cell that is added, removed or
-moved, would show as a difference on every layer that the cell draws.
-
-.. include:: r21_masks.rst
-
-Changes in revision 2.1
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Revision 2.1 fixes two faults of the mesh ingress (Design review). The
-pins, their order and shapes, the outline, the macros, the power grid,
-the clock tree and every placed cell are release 2.0's base, so a top
-floorplan and power plan made for release 2.0 take revision 2.1 as they
-are. What you see at the ports and registers:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 37 37
-
-   * - Item
-     - Release 2.0
-     - Revision 2.1
-   * - CTRL.ENABLE clear
-     - withholds REQ and DAT credits
-     - withholds REQ credits only
-   * - ``mesh_rxdat_lcrdv`` after a core reset
-     - no pulse until software sets ENABLE
-     - up to 8 pulses once the inbound link is in RUN
-   * - Clearing ENABLE
-     - software must first see no tags in use, and no write may follow
-       on credits that the mesh still holds
-     - no rule; a write on a held REQ credit gets its DAT credits
-   * - ``mesh_rxlinkactiveack`` falling
-     - can fall with one credit at the mesh, if ENABLE is set again at the
-       edge where the request is first seen low
-     - falls only once the mesh holds no credit of either kind
-
-The timing views change only on the nets of the fix. At the slow corner
-the layout keeps the setup margin of release 2.0 at both periods, and
-hold keeps its margin at the fast corner (run record Revision 2.1).
-
-Changes from release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 was handed over as three databases, and chip integration took
-revision 1.1, the 1.06 GHz revision with the late RetryAck check added by
-functional ECO. Release 2.0 behaves the same at the ports and registers,
-because its RTL holds that check. Its two databases are built again from
-the RTL, so their netlists, placement, clock trees and routing are new.
-
-What chip integration sees of the block's edge and grid does not change.
-The pins, their order and shapes, the die and core outline, the macro
-placement and the power grid's special nets of release 2.0's base are
-those of release 1.1's base, section for section in the DEF. The LEF
-abstract therefore keeps its pins and obstructions, apart from the routing
-under them.
+The outline, the pins and their order and shapes, the macro placement and
+the power grid come from the same scripts as release 2.0's and equal them.
+In release 3.0's routed DEF, the die area, the rows and the whole PINS
+section (names, order, layers and shapes of all 2,109 pins) are
+byte-identical to release 2.0's, no macro moved and every special net of
+the grid is identical (run record Release 3.0, section Boundary against
+release 2.0). A top floorplan and power plan made for release 2.0 or
+revision 2.1 therefore take release 3.0 as they are, and the LEF abstract keeps its pins and
+obstructions, apart from the routing under them.
 
 These items change:
 
-* Timing views. The Liberty models, SPEF and SDC of both databases are new.
-  At the slow corner the base keeps 44.9 ps of setup margin at
-  980 ps and the 1.06 GHz revision 7.9 ps at 943 ps, against 56.3 ps
-  and 19.3 ps in release 1.1 (17.1 ps for revision 1.1). Hold keeps
-  4.6 ps at the fast corner in both, against 5.8 ps and 5.4 ps (run
-  records Release 2.0 runs and Release 1.1 runs). If your top was balanced
-  against release 1.1's models, time it again with the new ones.
-* Spare cells. Release 2.0 carries 565 spare cells in 19 clusters (Spare
-  cells), so a logic fix after its tape-out can be made in metal alone.
-  Release 1.1's databases carry none.
-* Cell counts and power. The base holds 62,731 placed cells against
-  65,898, and the workload power at TT is 105.0 mW against 106.5 mW
-  (estimates, as the SRAM figures are). The run record Recovery for
-  release 2.0 gives the causes.
+* Timing views. The clock tree is new, and so are the arrivals under
+  Boundary timing and the Liberty models, SPEF and SDC of every bin. If
+  your top was balanced against revision 2.1's or release 2.0's models,
+  time it again with the new ones.
+* The 1.06 GHz bin. The flow now targets 943 ps, so the base meets that
+  period itself with margin, and the 1.02 and 1.06 GHz bins share one
+  database and one GDS. In release 2.0 this bin was a second database made
+  by timing ECO, and revision 2.1 was one layout signed off at both
+  periods. The 1.06 GHz views keep their name, ``maltese_c2c_1g06``, and
+  now lie in ``build/bins/1g06/views/``.
+* The 1.10 GHz speed grade. It is new, made by timing ECO rounds on the
+  routed base (Bins and views), and its views, ``maltese_c2c_1g10``, lie
+  in ``build/eco/views/``, where release 2.0's 1.06 GHz views used to be.
+* Spare cells. All 565 are free. They are placed again by the same rules
+  around the new placement, so their centres differ from release 2.0's even
+  where a cluster keeps its name, and a fix planned on release 2.0's spares
+  must be mapped again (Spare cells).
+* Scan chains. They are stitched again on the new placement, so their
+  order is new, and Test gives their lengths.
+* Cell count and power. The base holds
+  63,490
+  placed cells against 62,731 in release 2.0's base and revision 2.1, and
+  the workload power at TT is
+  105.3 mW at 980 ps (108.1 mW at 943 ps)
+  against 105.0 mW in release 2.0's base (estimates, as the SRAM figures
+  are).
+
+.. list-table:: Sign-off timing, slack in ps (run records Revision 2.1 and Release 3.0)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Bin
+     - Revision 2.1
+     - Release 3.0
+   * - 1.02 GHz, setup at SS
+     - +44.9
+     - +75.4
+   * - 1.02 GHz, hold at FF
+     - +4.6
+     - +4.1
+   * - 1.06 GHz, setup at SS
+     - +7.9
+     - +38.4
+   * - 1.06 GHz, hold at FF
+     - +4.6
+     - +4.1
+   * - 1.10 GHz, setup at SS
+     - no such bin
+     - +33.7
+   * - 1.10 GHz, hold at FF
+     - no such bin
+     - +4.1
+
+The Specification (History of releases) says what each earlier release
+changed.
 
 Open items
 ----------
@@ -722,17 +726,20 @@ Open items
   a typical view only.
 * The SRAM macros have no layout in the platform, so the GDS holds them
   as empty cells and the chip must merge their layout.
-* The sign-off DRC deck runs on 72 of the die's 360 windows, as the command
-  samples them, and the markers in the rules that stock blocks also break
-  (68,925 markers in 18 rules on release 2.0's base layout) are not
-  judged. The two rules that release 2.0 added to release 1.1's 16,
-  LIG.SDT.S.8 and V1.S.4, come from the layout of the library cell
-  DFFASRHQNx1 in the core reset synchronizer, which release 1.1 also
-  places but its sample did not cover (run record DRC stock rules new in
-  release 2.0).
-* The databases signed off for release 1.0 and revision 1.1 carry no spare
-  cells, so a fix to them after tape-out needs new base layers as well as
-  metal, because a functional ECO such as revision 1.1's adds placed cells.
+* A mesh that lowers ``mesh_rxlinkactivereq`` while it owes the beats of
+  accepted writes beyond the DAT credits it holds stalls those writes until
+  it activates the link again (Design review R11). The design is unchanged,
+  and the requirement under Resets keeps the mesh out of this case.
+* The sign-off DRC deck runs on
+  72 of the die's 360 windows,
+  as the command samples them, and the markers in the rules that stock
+  blocks also break
+  (70,857 markers in 16 rules on release 3.0's base)
+  are not judged. The two rules that release 2.0's sample added,
+  LIG.SDT.S.8 and V1.S.4, come from the layout of the reset synchronizer's
+  ``DFFASRHQNx1`` cells (run record DRC stock rules new in release 2.0).
+  Release 3.0 places the same cells, but its sample of windows misses
+  them.
 * The timing models do not change when the clock ports lose their driving
   cell: the model writer leaves driving cells out, and its arcs are tables
   over the clock pin's transition. Your own clock slew therefore applies.

@@ -44,7 +44,8 @@ Clocks, resets and test
      - 1
      - in
      - 
-     - Core clock, 0.980 ns (base) or 0.943 ns (ECO revision).
+     - Core clock, 0.980 ns (1.02 GHz bin), 0.943 ns (1.06 GHz bin) or
+       0.909 ns (1.10 GHz speed grade).
      - 
      - 
    * - ``clk_fabric``

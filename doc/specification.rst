@@ -486,7 +486,7 @@ Clocking
      - Uncertainty (setup, hold)
      - Drives
    * - ``clk_core``
-     - 0.980 ns (base), 0.943 ns (ECO)
+     - 0.980 ns (1.02 GHz), 0.943 ns (1.06 GHz), 0.909 ns (1.10 GHz)
      - 30 ps, 8 ps
      - Everything but the AHB-Lite slave.
    * - ``clk_fabric``
@@ -515,6 +515,13 @@ test-enable pin is ``test_mode``, which holds every gate open for scan.
 Every stage is designed for the ECO's 0.943 ns, so that the late change
 needs only sizing, Vt swaps, buffering and moves. `Sizes and margins`_
 derives the stage budget.
+
+From release 3.0 on, the block ships in three bins. The base database is
+implemented for 0.943 ns and signed off at 0.980 ns (1.02 GHz) and at
+0.943 ns (1.06 GHz). The 1.10 GHz speed grade, at 0.909 ns, is made from the
+routed base by timing ECO under the rules of the late change, so the netlist
+does not wait on the faster bin. Only the core period differs between the
+bins' constraints; every budget, uncertainty and limit holds for all three.
 
 Resets and test
 ---------------
@@ -1007,7 +1014,9 @@ metal alone. The set is about 1% of the placed cells. Global placement of
 the frozen netlist holds 56,240 placed cells, so the set has 565 cells: 522
 gates and flops and 43 tie cells, with 62 um2 of cell area. Repair and the
 clock tree then add about 6,000 cells, and the set ends at 0.9% of the
-routed layout's cells.
+routed layout's cells. Those figures are release 2.0's. In release 3.0,
+global placement holds 57,210 cells, the same set of 565 is 0.99% of them,
+and it is 0.9% of the 63,490 cells of the routed base.
 
 The mix follows the fixes that this block has needed. Revision 1.1's rounds
 (run record Revision 1.1 rounds) added 1,931 cells: 804 NAND2 and NAND3
@@ -1175,11 +1184,14 @@ inbound mesh link leaves DEACTIVATE only once no credit was handed out in the
 cycle before. The testbench passes all 12 runs on this RTL, with the two
 cases of the fix as second tests of ``registers`` and ``races``.
 
-No RTL change for speed was made before the freeze. The base placed and
-routed for 943 ps was timed at 909 ps, the 1.10 GHz speed grade's period,
-and no endpoint failed there on the flow's extracted parasitics (run record
-Release 3.0, section Speed grade assessment before the freeze), so no class
-of path needs a repair beyond the rules of a timing ECO.
+No RTL change for speed was made before the freeze. The first base placed
+and routed for 943 ps was timed at 909 ps, the 1.10 GHz speed grade's
+period, and no endpoint failed there on the flow's extracted parasitics
+(run record Release 3.0, section Speed grade assessment before the freeze),
+so no class of path needs a repair beyond the rules of a timing ECO. The
+final base missed 909 ps by 6.7 ps on one endpoint in the flow, and by
+none at sign-off, and one ECO round closed it with 0.22% of the
+instances.
 
 From the freeze on, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit message. The outline
@@ -1229,6 +1241,12 @@ off.
        2.0's routed base database with two faults of the mesh ingress fixed
        in metal alone with its spare cells. Signed off at 943 ps and at
        980 ps (run record Revision 2.1).
+   * - 3.0
+     - da0ed11
+     - A new base with revision 2.1's fix in the RTL (frozen at 231fab7),
+       implemented for 943 ps and signed off at 980 ps and at 943 ps, and
+       the 1.10 GHz speed grade made from it by timing ECO, signed off at
+       909 ps (run record Release 3.0).
 
 Release 1.0 lacks the late RetryAck check. While the entry is not complete
 it takes a RetryAck that follows a response of its issue as for a first
@@ -1282,6 +1300,13 @@ is applied, and the two cases that show the faults are part of the bench
 gives that of releases 2.0 and earlier in a section of its own. Revision
 2.1's patches, sign-off configurations and make targets have left the
 current commit, and release 2.1's commit still holds them.
+
+Release 3.0 is also a new base tape-out. Its flow targets the 1.06 GHz bin,
+so the one routed base database is signed off at 980 ps and at 943 ps,
+and the 1.10 GHz speed grade is made from it by one timing ECO round. The
+outline, pins, pin order, macro placement and power grid are release
+2.0's, and the 565 spare cells are placed again by the same rules. The
+sign-off figures of the three bins are in the run record Release 3.0.
 
 
 Verification

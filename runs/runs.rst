@@ -306,6 +306,60 @@ after synthesis).
      - not run
      - 0
      - 9,812 (cells only)
+   * - `release_3_0`_, first base
+     - release 2.0's flow at 943 ps, hold margin 1 ps
+     - 6_final
+     - +40.0 at 943 ps
+     - 0
+     - +1.5
+     - not run
+     - 0
+     - 17,860
+   * - `release_3_0`_, synthesis trial
+     - first base without the xp5 drives in synthesis
+     - 6_final
+     - +29.8 at 943 ps
+     - 0
+     - +5.3
+     - not run
+     - 0
+     - 18,179
+   * - `release_3_0`_, hold margin 4 ps
+     - first base, hold repaired to 4 ps
+     - 6_final
+     - +40.0 at 943 ps, +6.0 at 909 ps
+     - 0
+     - +4.5
+     - not run
+     - 0
+     - 17,887
+   * - `release_3_0`_, base (70bf5d7)
+     - port buffers kept from setup repair
+     - 6_final
+     - +27.3 at 943 ps, -6.7 at 909 ps
+     - 0, -6.7 at 909 ps
+     - +5.2
+     - 16
+     - 0
+     - 17,889
+   * - `release_3_0`_, speed grade round 1 (70bf5d7)
+     - setup repair at 909 ps, 20 ps margin
+     - round_1
+     - +21.9 at 909 ps
+     - 0
+     - +5.2
+     - not run
+     - 0
+     - 17,890
+   * - `release_3_0`_, clean checkout (70bf5d7)
+     - whole sign-off of three configurations, SIGNOFF PASS on each
+     - 6_final, eco_final
+     - +75.4, +38.4, +33.7 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - not run
+     - 0
+     - 9,854 (cells only)
 
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
@@ -320,3 +374,4 @@ after synthesis).
 .. _recovery_2_0: recovery_2_0.rst
 .. _signoff_release_2_0: signoff_release_2_0.rst
 .. _revision_2_1: revision_2_1.rst
+.. _release_3_0: release_3_0.rst
