@@ -473,3 +473,29 @@ all three configurations:
 ``lock`` passed in all three, as the clone lay beside the locked folder. The commits after 70bf5d7
 up to da0ed11 change no input of the build: tools notes, the floorplan check that CI runs (it now
 follows clock inverters in the scan_en tree) and the recorded figures.
+
+Release runs
+------------
+
+Commit da0ed11 adds the figures of that run to ``runs/signoff.csv``. In a fresh clean clone of
+da0ed11 beside the locked folder (build under ``build/``), ``make signoff SIGNOFF_ARGS=--release``
+took 104 minutes. It rebuilt both databases from the RTL, whose final DEF and GDS files and the
+speed grade's DEF are byte-identical to those of the 70bf5d7 build, passed the own checks again,
+and ended SIGNOFF PASS with the release bars on all three configurations:
+
+.. code-block:: text
+
+   maltese_c2c       SIGNOFF PASS  29 checks passed, record 17 of 17 items; setup +75.4 ps, hold +4.1 ps
+   maltese_c2c_1g06  SIGNOFF PASS  29 checks passed, record 17 of 17 items; setup +38.4 ps, hold +4.1 ps
+   maltese_c2c_1g10  SIGNOFF PASS  30 checks passed, record 17 of 17 items; setup +33.7 ps, hold +4.1 ps
+   not applicable in all three: rebuilt, antenna (the kit has no rules), levels, faults; frozen in the
+   base's two (the configuration freezes nothing)
+
+CI (``.ci/run``) in a clean clone of da0ed11 with an empty HOME: 5 passed, 0 failed, 476 s. Its
+first run, on 70bf5d7's tree, failed the floorplan check's scan_en count, which did not follow
+clock inverters; commit 7aa4681 fixed the check.
+
+What was not run or not judged: the DRC deck ran on 72 of the die's 360 windows, and its 70,857
+markers in 16 rules that stock blocks also break are not judged; the speed grade was not simulated
+at 909 ps (its throughput is scaled from the bench at 1.06 GHz); the trial without the xp5 drives
+was not signed off and its power was not measured; figures through the SRAMs are estimates.
