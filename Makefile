@@ -3,7 +3,18 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+# Floorplan: base (the releases' outline) or tall (the derivative for a slot between the mesh and
+# the die-to-die adapter). Each has its settings in flow/settings/floorplan_NAME.tcl and its own
+# build folder, so that building one never touches the other's results. MACRO_ARRANGEMENT picks
+# another of a floorplan's designed macro arrangements, for a trial in a folder of its own.
+FLOORPLAN ?= base
+MACRO_ARRANGEMENT ?=
+export FLOORPLAN MACRO_ARRANGEMENT
+ifeq ($(FLOORPLAN),base)
 FLOW := build/flow
+else
+FLOW := build/$(FLOORPLAN)$(if $(MACRO_ARRANGEMENT),_$(MACRO_ARRANGEMENT))/flow
+endif
 RESULTS := $(FLOW)/results
 REPORTS := $(FLOW)/reports
 LOGS := $(FLOW)/logs
@@ -14,7 +25,7 @@ export RESULTS_DIR := $(abspath $(RESULTS))
 export REPORTS_DIR := $(abspath $(REPORTS))
 
 RTL := $(sort $(wildcard rtl/*.v))
-SETTINGS := $(addprefix flow/settings/,platform.tcl floorplan.tcl pdn.tcl place.tcl)
+SETTINGS := $(addprefix flow/settings/,platform.tcl floorplan.tcl floorplan_$(FLOORPLAN).tcl pdn.tcl place.tcl)
 
 # Speed bins. The base bin (1.02 GHz, 980 ps) reads constraints/. The 1.06 GHz bin (943 ps), which
 # the flow targets, and the 1.10 GHz speed grade (909 ps) read copies with their core period, with
@@ -67,8 +78,8 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
 endef
 
-# Run-time copy of the register file's abstract, which every stage reads
-MACRO_LEF := $(FLOW)/platform/fakeregfile_128x64.lef
+# Run-time copy of the register file's abstract, which every stage of both floorplans reads
+MACRO_LEF := build/flow/platform/fakeregfile_128x64.lef
 $(MACRO_LEF): scripts/macro_lef.tcl
 	tclsh scripts/macro_lef.tcl $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $@
 
@@ -151,7 +162,14 @@ $(4)/$(5)_%.lib $(4)/$(5)_%.spef: $(2) $(3)/func.sdc $(VIEW_SCRIPTS)
 	  $$(call layout,flow/views.tcl,$(7)/views_$(5)_$$*.log)
 endef
 
-$(eval $(call views_rules,views,$(RESULTS)/6_final.odb,constraints,$(FLOW)/views,maltese_c2c,$(RESULTS)/6_final.gds,$(LOGS)))
+# Each floorplan's views carry its own file names (maltese_c2c, maltese_c2c_tall); the abstract's
+# and timing model's cell stays maltese_c2c, the top module.
+ifeq ($(FLOORPLAN),base)
+VIEW_NAME := maltese_c2c
+else
+VIEW_NAME := maltese_c2c_$(FLOORPLAN)
+endif
+$(eval $(call views_rules,views,$(RESULTS)/6_final.odb,constraints,$(FLOW)/views,$(VIEW_NAME),$(RESULTS)/6_final.gds,$(LOGS)))
 
 # Pin order of each edge of the routed layout, a table that the integration notes include
 .PHONY: pin-order
@@ -199,48 +217,77 @@ doc/images/routed.png: $(RESULTS)/6_final.def scripts/layout_image.tcl
 ci:
 	scripts/ci.sh
 
-# Bump sites of the IR check, for the [power] section of the sign-off configuration
+# Bump sites of the IR check, for the [power] section of the sign-off configurations
+# of the floorplan; for the derivative it also writes them as the [power] section that its two
+# configurations include (the base's file holds the same sites as printed here)
 .PHONY: power-sources
 power-sources: $(RESULTS)/6_final.def
-	CHECK_DEF=$(RESULTS)/6_final.def $(call layout_check,scripts/bump_sources.tcl,$(LOGS)/bump_sources.log)
+	$(if $(filter-out base,$(FLOORPLAN)),POWER_TOML=signoff/$(VIEW_NAME).power.toml) CHECK_DEF=$(RESULTS)/6_final.def \
+	  $(call layout_check,scripts/bump_sources.tcl,$(LOGS)/bump_sources.log)
 
 # The 1.10 GHz speed grade, by timing ECO on the routed base
+ifeq ($(FLOORPLAN),base)
 include eco/eco.mk
+endif
 
-# The base's views at 943 ps, for the 1.06 GHz bin: the same database with that bin's constraints
+# The views at 943 ps, for the 1.06 GHz bin: the same database with that bin's constraints. The
+# base's stand in the bin's folder, the derivative's beside its flow.
 BIN_1G06 := $(BINS)/1g06
+BIN_VIEWS_1G06 := $(if $(filter base,$(FLOORPLAN)),$(BIN_1G06)/views,$(FLOW)/views_1g06)
 .PHONY: bin-1g06
 bin-1g06: $(BIN_1G06)/constraints/func.sdc $(BIN_1G06)/constraints/shift.sdc $(BIN_1G06)/design.json
-$(eval $(call views_rules,views-1g06,$(RESULTS)/6_final.odb,$(BIN_1G06)/constraints,$(BIN_1G06)/views,maltese_c2c_1g06,$(RESULTS)/6_final.gds,$(LOGS)))
+$(eval $(call views_rules,views-1g06,$(RESULTS)/6_final.odb,$(BIN_1G06)/constraints,$(BIN_VIEWS_1G06),$(VIEW_NAME)_1g06,$(RESULTS)/6_final.gds,$(LOGS)))
 
-# Every database from a clean checkout to GDS and views (the base, with views for the 1.02 and
-# 1.06 GHz bins, and the 1.10 GHz speed grade), the own checks of each, then the sign-off command
-# on each configuration. Two runs go side by side, on 4 cores each, as two peak at about 43 GB:
-# the base's two bins first, ten minutes apart so that their records of figures are not written
-# at once, then the speed grade as soon as one of them ends. Each run's exit status goes to
-# build/signoff/NAME.status; make fails when any run fails or leaves no status. The verdict is the
-# command's; OPEN (misses on the pending list) still exits 0.
+# One floorplan's databases and their own checks: the base to GDS with views for the 1.02 and
+# 1.06 GHz bins and the 1.10 GHz speed grade to GDS and views; the derivative to GDS with views
+# for both bins
+ifeq ($(FLOORPLAN),base)
+FLOORPLAN_BUILD := gds views views-1g06 bin-1g06 eco-gds eco-views eco-constraints
+FLOORPLAN_CHECKS := own-checks eco-own-checks
+else
+FLOORPLAN_BUILD := gds views views-1g06 bin-1g06
+FLOORPLAN_CHECKS := own-checks check-floorplan check-floorplan-fails
+endif
+.PHONY: floorplan-build floorplan-checks
+floorplan-build: $(FLOORPLAN_BUILD)
+floorplan-checks:
+	$(MAKE) $(FLOORPLAN_CHECKS)
+
+# Every database of both floorplans from a clean checkout to GDS and views, the own checks of
+# each, then the sign-off command on each configuration. Runs go side by side, at most
+# SIGNOFF_PARALLEL at once on SIGNOFF_CORES cores each, as two peak at about 43 GB; each starts at
+# least SIGNOFF_STAGGER_S after the one before, so that their records of figures are not written
+# at once. Each run's exit status goes to build/signoff/NAME.status; make fails when any run fails
+# or leaves no status. The verdict is the command's; OPEN (misses on the pending list) still exits 0.
 SIGNOFF_ARGS ?=
-SIGNOFF_CORES := 4
+SIGNOFF_CORES := 7
+SIGNOFF_PARALLEL := 2
 SIGNOFF_STAGGER_S := 600
-SIGNOFF_CONFIGS := maltese_c2c maltese_c2c_1g06 maltese_c2c_1g10
-.PHONY: all signoff
-all: gds views views-1g06 eco-gds eco-views
-	@echo "Built: the base to GDS with views for 1.02 and 1.06 GHz, and the 1.10 GHz speed grade to GDS and views"
+SIGNOFF_CONFIGS := maltese_c2c maltese_c2c_1g06 maltese_c2c_tall maltese_c2c_tall_1g06 maltese_c2c_1g10
+FLOORPLANS := base tall
+.PHONY: all signoff signoff-only
+all:
+	$(foreach floorplan,$(FLOORPLANS),$(MAKE) FLOORPLAN=$(floorplan) floorplan-build &&) true
+	@echo "Built: the base to GDS with views for 1.02 and 1.06 GHz, the 1.10 GHz speed grade to GDS and views, and the tall derivative to GDS with views for 1.02 and 1.06 GHz"
 
-signoff: gds views views-1g06 bin-1g06 eco-gds eco-views eco-constraints
-	$(MAKE) own-checks
-	$(MAKE) eco-own-checks
+signoff: all
+	$(foreach floorplan,$(FLOORPLANS),$(MAKE) FLOORPLAN=$(floorplan) floorplan-checks &&) true
+	$(MAKE) signoff-only
+
+signoff-only:
 	@mkdir -p build/signoff
 	@rm -f $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).status)
-	@echo "Sign-off: $(words $(SIGNOFF_CONFIGS)) configurations, two at a time, logs in build/signoff/NAME.log"
+	@echo "Sign-off: $(words $(SIGNOFF_CONFIGS)) configurations, $(SIGNOFF_PARALLEL) at a time, logs in build/signoff/NAME.log"
 	run() { signoff run signoff/$$1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > build/signoff/$$1.log 2>&1; \
 	  echo $$? > build/signoff/$$1.status; }; \
-	run maltese_c2c & \
-	sleep $(SIGNOFF_STAGGER_S); \
-	run maltese_c2c_1g06 & \
-	wait -n; \
-	run maltese_c2c_1g10 & \
+	running=0; started=; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n; running=$$((running - 1)); fi; \
+	  if [ -n "$$started" ]; then wait_s=$$((started + $(SIGNOFF_STAGGER_S) - SECONDS)); \
+	    if [ $$wait_s -gt 0 ]; then sleep $$wait_s; fi; fi; \
+	  echo "Sign-off: $$config started"; run $$config & \
+	  started=$$SECONDS; running=$$((running + 1)); \
+	done; \
 	wait; \
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \

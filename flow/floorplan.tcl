@@ -86,42 +86,53 @@ proc track_grid {layer direction} {
   list [expr {$origin / 1000.0}] [expr {$step / 1000.0}]
 }
 
-set north_bits [concat {*}[lmap port $north_pins { port_bits $port }]]
-set north_first [expr {$core_margin + 0.5}]
-set north_last [expr {$core_margin + $core_width - 0.5}]
-set north_pitch [expr {($north_last - $north_first) / ([llength $north_bits] - 1)}]
-puts [format "Floorplan: %d north pins, %.3f um apart" [llength $north_bits] $north_pitch]
-set index 0
-foreach pin $north_bits {
-  set layer [lindex $north_pin_layers [expr {$index % 2}]]
-  lassign [track_grid $layer x] origin step
-  set x [expr {$origin + round(($north_first + $index * $north_pitch - $origin) / $step) * $step}]
-  set length [dict get $pin_length $layer]
-  place_pin -pin_name $pin -layer $layer -location [list $x [expr {$die_height - $length / 2}]] \
-    -pin_size [list [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}] $length]
-  incr index
-}
-
-# West pins run from the north corner down to the top of the macro row.
+# Top of the south macro row, for an edge that stops clear of it
 set macro_top 0.0
 foreach master $macro_masters {
   set height [expr {[[[ord::get_db] findMaster $master] getHeight] / double($dbu)}]
   set macro_top [expr {max($macro_top, $height)}]
 }
-set west_bits [concat {*}[lmap port $west_pins { port_bits $port }]]
-set west_first [expr {$core_margin + $core_height - 0.5}]
-set west_last [expr {$core_margin + $macro_top + [lindex $macro_halo 1] + 2.0}]
-set west_pitch [expr {($west_first - $west_last) / ([llength $west_bits] - 1)}]
-puts [format "Floorplan: %d west pins, %.3f um apart" [llength $west_bits] $west_pitch]
-set index 0
-foreach pin $west_bits {
-  set layer [lindex $west_pin_layers [expr {$index % 2}]]
-  lassign [track_grid $layer y] origin step
-  set y [expr {$origin + round(($west_first - $index * $west_pitch - $origin) / $step) * $step}]
-  set length [dict get $pin_length $layer]
-  place_pin -pin_name $pin -layer $layer -location [list [expr {$length / 2}] $y] \
-    -pin_size [list $length [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]]
-  incr index
+
+# Place each edge's pins, evenly from its first end to its last and snapped to the tracks of their
+# layer: north and south edges west to east, west and east edges north to south
+dict for {edge plan} $pin_edges {
+  set bits [concat {*}[lmap port [dict get $plan ports] { port_bits $port }]]
+  set layers [dict get $plan layers]
+  if {$edge in {north south}} {
+    set first [expr {$core_margin + 0.5}]
+    set last [expr {$core_margin + $core_width - 0.5}]
+    set pitch [expr {($last - $first) / ([llength $bits] - 1)}]
+  } elseif {$edge in {west east}} {
+    set first [expr {$core_margin + $core_height - 0.5}]
+    if {[dict exists $plan clear_of_macros]} {
+      set last [expr {$core_margin + $macro_top + [lindex $macro_halo 1] + [dict get $plan clear_of_macros]}]
+    } else {
+      set last [expr {$core_margin + 0.5}]
+    }
+    set pitch [expr {($first - $last) / ([llength $bits] - 1)}]
+  } else {
+    error "no edge $edge"
+  }
+  puts [format "Floorplan: %d %s pins, %.3f um apart" [llength $bits] $edge $pitch]
+  set index 0
+  foreach pin $bits {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set length [dict get $pin_length $layer]
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+    if {$edge in {north south}} {
+      lassign [track_grid $layer x] origin step
+      set x [expr {$origin + round(($first + $index * $pitch - $origin) / $step) * $step}]
+      set y [expr {$edge eq "north" ? $die_height - $length / 2 : $length / 2}]
+      set size [list $width $length]
+    } else {
+      lassign [track_grid $layer y] origin step
+      set y [expr {$origin + round(($first - $index * $pitch - $origin) / $step) * $step}]
+      set x [expr {$edge eq "west" ? $length / 2 : $die_width - $length / 2}]
+      set size [list $length $width]
+    }
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size $size
+    incr index
+  }
 }
 
 # Find the macros of each store, in name order
@@ -137,39 +148,8 @@ dict for {store names} $store_macros {
   dict set store_macros $store [lsort -dictionary $names]
 }
 
-# Give each channel before a register file its fixed width, and share the rest of the width left
-# over by macros among the channels before the RAMs, which carry over twice as many pins.
-set macro_widths 0.0
-set fixed_widths 0.0
-set shared_count 0
-foreach {store position orientation before} $macro_row {
-  set master [[$block findInst [lindex [dict get $store_macros $store] $position]] getMaster]
-  set macro_widths [expr {$macro_widths + [$master getWidth] / double($dbu)}]
-  if {$before ne "channel"} continue
-  if {[dict exists $channel_widths [$master getName]]} {
-    set fixed_widths [expr {$fixed_widths + [dict get $channel_widths [$master getName]]}]
-  } else {
-    incr shared_count
-  }
-}
-set shared_width [expr {floor(($core_width - $macro_widths - $fixed_widths) / $shared_count / $site_width) * $site_width}]
-proc channel_width {master} {
-  if {[dict exists $::channel_widths $master]} {
-    return [dict get $::channel_widths $master]
-  }
-  return $::shared_width
-}
-foreach {store position orientation before} $macro_row {
-  set master [[[$block findInst [lindex [dict get $store_macros $store] $position]] getMaster] getName]
-  if {$before eq "channel" && [channel_width $master] < $channel_width_min} {
-    error [format "pin channel of %.3f um before %s is narrower than %.1f um" [channel_width $master] $master $channel_width_min]
-  }
-}
-puts [format "Floorplan: %d pin channels of %.3f um before the RAMs" $shared_count $shared_width]
-
-# Raise the macro row from the core's south edge to the first height at which the macros' M4 pins
-# lie on the M4 tracks. Off the tracks, every wire into a register file pin breaks spacing to
-# the pin beside it.
+# Macros stand at the first height at or above their place at which their M4 pins lie on the M4
+# tracks. Off the tracks, every wire into a register file pin breaks spacing to the pin beside it.
 lassign [track_grid M4 y] track_origin track_step
 set pin_offsets {}
 foreach master $macro_masters {
@@ -186,23 +166,76 @@ foreach offset $pin_offsets {
     error "the macros' M4 pins lie on different track offsets"
   }
 }
-set macro_y [expr {$track_origin - $pin_offset + ceil(($core_margin - $track_origin + $pin_offset) / $track_step - 1e-9) * $track_step}]
-puts [format "Floorplan: macro row at %.3f um, pins on the M4 tracks" $macro_y]
+proc on_track_y {y} {
+  expr {$::track_origin - $::pin_offset + ceil(($y - $::track_origin + $::pin_offset) / $::track_step - 1e-9) * $::track_step}
+}
 
-# Place the macro row along the south edge of the core
-set placed 0
-set x $core_margin
-foreach {store position orientation before} $macro_row {
-  set name [lindex [dict get $store_macros $store] $position]
-  set inst [$block findInst $name]
-  if {$before eq "channel"} {
-    set x [expr {$x + [channel_width [[$inst getMaster] getName]]}]
+if {[llength $macro_row]} {
+  # Give each channel before a register file its fixed width, and share the rest of the width left
+  # over by macros among the channels before the RAMs, which carry over twice as many pins.
+  set macro_widths 0.0
+  set fixed_widths 0.0
+  set shared_count 0
+  foreach {store position orientation before} $macro_row {
+    set master [[$block findInst [lindex [dict get $store_macros $store] $position]] getMaster]
+    set macro_widths [expr {$macro_widths + [$master getWidth] / double($dbu)}]
+    if {$before ne "channel"} continue
+    if {[dict exists $channel_widths [$master getName]]} {
+      set fixed_widths [expr {$fixed_widths + [dict get $channel_widths [$master getName]]}]
+    } else {
+      incr shared_count
+    }
   }
-  place_macro -macro_name $name -location [list $x $macro_y] -orientation $orientation
-  $inst setPlacementStatus FIRM
-  puts [format "Floorplan: %-45s %s at %.3f %.3f" $name $orientation $x $macro_y]
-  set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
-  incr placed
+  set shared_width [expr {floor(($core_width - $macro_widths - $fixed_widths) / $shared_count / $site_width) * $site_width}]
+  proc channel_width {master} {
+    if {[dict exists $::channel_widths $master]} {
+      return [dict get $::channel_widths $master]
+    }
+    return $::shared_width
+  }
+  foreach {store position orientation before} $macro_row {
+    set master [[[$block findInst [lindex [dict get $store_macros $store] $position]] getMaster] getName]
+    if {$before eq "channel" && [channel_width $master] < $channel_width_min} {
+      error [format "pin channel of %.3f um before %s is narrower than %.1f um" [channel_width $master] $master $channel_width_min]
+    }
+  }
+  puts [format "Floorplan: %d pin channels of %.3f um before the RAMs" $shared_count $shared_width]
+
+  set macro_y [on_track_y $core_margin]
+  puts [format "Floorplan: macro row at %.3f um, pins on the M4 tracks" $macro_y]
+
+  # Place the macro row along the south edge of the core
+  set placed 0
+  set x $core_margin
+  foreach {store position orientation before} $macro_row {
+    set name [lindex [dict get $store_macros $store] $position]
+    set inst [$block findInst $name]
+    if {$before eq "channel"} {
+      set x [expr {$x + [channel_width [[$inst getMaster] getName]]}]
+    }
+    place_macro -macro_name $name -location [list $x $macro_y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    puts [format "Floorplan: %-45s %s at %.3f %.3f" $name $orientation $x $macro_y]
+    set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu)}]
+    incr placed
+  }
+} else {
+  # Place each macro at its place in the core, x from the core's west edge to the macro's and y from
+  # the core's south edge, raised onto the tracks
+  set placed 0
+  foreach {store position orientation x y} $macro_places {
+    set name [lindex [dict get $store_macros $store] $position]
+    if {$name eq ""} {
+      error "no macro $position in $store"
+    }
+    set inst [$block findInst $name]
+    set x [expr {$core_margin + $x}]
+    set y [on_track_y [expr {$core_margin + $y}]]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    puts [format "Floorplan: %-45s %s at %.3f %.3f" $name $orientation $x $y]
+    incr placed
+  }
 }
 set macro_count [llength [concat {*}[dict values $store_macros]]]
 if {$placed != $macro_count} {

@@ -22,25 +22,36 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Thin out the cells in each RAM's pin channel and at its mouth while the cells are spread, where
-# the RAM's 523 pins leave on every M4 track of its edge. The limits go before legalization, which
+# Thin out the cells in each RAM's pin channel (west of an R0 RAM, east of an MY one, up to the next
+# macro beside it or the core's edge) and at its mouth while the cells are spread, where the RAM's
+# 523 pins leave on every M4 track of its edge. The limits go before legalization, which
 # would otherwise count the taps in the channel against them.
 set channel_blockages {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![dict exists $channel_density [$master getName]]} continue
   set box [$inst getBBox]
-  set channel_start [$block getCoreArea]
-  set channel_start [$channel_start xMin]
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  set channel_start [expr {$mirrored ? [[$block getCoreArea] xMax] : [[$block getCoreArea] xMin]}]
   foreach other [$block getInsts] {
     if {![[$other getMaster] isBlock] || $other eq $inst} continue
-    set edge [[$other getBBox] xMax]
-    if {$edge <= [$box xMin] && $edge > $channel_start} {
-      set channel_start $edge
+    set other_box [$other getBBox]
+    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+    if {$mirrored} {
+      set edge [$other_box xMin]
+      if {$edge >= [$box xMax] && $edge < $channel_start} {
+        set channel_start $edge
+      }
+    } else {
+      set edge [$other_box xMax]
+      if {$edge <= [$box xMin] && $edge > $channel_start} {
+        set channel_start $edge
+      }
     }
   }
-  set region [list [expr {$channel_start / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + $channel_mouth_depth}]]
+  set channel_end [expr {$mirrored ? [$box xMax] : [$box xMin]}]
+  set region [list [expr {min($channel_start, $channel_end) / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {max($channel_start, $channel_end) / double($dbu)}] [expr {[$box yMax] / double($dbu) + $channel_mouth_depth}]]
   lappend channel_blockages [create_blockage -region $region -max_density [dict get $channel_density [$master getName]]]
   puts [format "Place: channel %.2f %.2f %.2f %.2f held to %d%% of cells" {*}$region [dict get $channel_density [$master getName]]]
 }

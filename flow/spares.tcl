@@ -16,14 +16,20 @@ foreach blockage [$block getBlockages] {
   lappend spare_keep_off [$blockage getBBox]
 }
 
-# Move a centre that falls on a kept-off box to just north of it, where the rows are free
+# Move a centre that falls on a kept-off box to just north of it, where the rows are free, or to
+# just south of it where north of it lies outside the core
 proc spare_clear_centre {x y} {
   set moved 1
   while {$moved} {
     set moved 0
     foreach box $::spare_keep_off {
       if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set y [expr {[$box yMax] + round($::spare_clearance * $::dbu)}]
+        set north [expr {[$box yMax] + round($::spare_clearance * $::dbu)}]
+        if {$north < [$::core yMax] - 2 * $::row_height} {
+          set y $north
+        } else {
+          set y [expr {[$box yMin] - round($::spare_clearance * $::dbu)}]
+        }
         set moved 1
       }
     }

@@ -74,7 +74,7 @@ verdict utilization $faults [format "%.1f%% of a %.3f x %.3f um core, set for %.
 set faults {}
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect / $core_aspect - 1) > 0.05} {
-  lappend faults [format "aspect %.2f, not within 5%% of %.2f" $aspect $core_aspect]
+  lappend faults [format "width over height %.2f, not within 5%% of %.2f" $aspect $core_aspect]
 }
 if {[llength $core_size] == 2} {
   lassign $core_size width height
@@ -82,7 +82,7 @@ if {[llength $core_size] == 2} {
     lappend faults [format "core %.3f x %.3f um, not the frozen %.3f x %.3f um" $core_width $core_height $width $height]
   }
 }
-verdict aspect $faults [format "%.2f" $aspect]
+verdict aspect $faults [format "core width over height %.2f (height over width %.2f), set for %.2f" $aspect [expr {1 / $aspect}] $core_aspect]
 
 # Halos: no cell in the keep-out around a macro
 set faults {}
@@ -133,11 +133,12 @@ proc pin_shape {bterm} {
 
 set faults {}
 set listed {}
-set sides [list north $north_pins $north_pin_layers west $west_pins $west_pin_layers]
-foreach {side ports layers} $sides {
+set counts {}
+dict for {side plan} $pin_edges {
+  set layers [dict get $plan layers]
   set index 0
   set previous {}
-  foreach port $ports {
+  foreach port [dict get $plan ports] {
     set bits [port_bits $port]
     if {![llength $bits]} {
       lappend faults "$port is not a port"
@@ -150,19 +151,18 @@ foreach {side ports layers} $sides {
         continue
       }
       lassign $shape layer x0 y0 x1 y1
-      set expected [lindex $layers [expr {$index % 2}]]
+      set expected [lindex $layers [expr {$index % [llength $layers]}]]
       if {$layer ne $expected} {
         lappend faults "[$bterm getName] on $layer, not $expected"
       }
-      if {$side eq "north"} {
-        set position [expr {($x0 + $x1) / 2}]
-        set on_edge [expr {$y1 == [$die yMax]}]
-        set in_order [expr {$previous eq "" || $position > $previous}]
-      } else {
-        set position [expr {($y0 + $y1) / 2}]
-        set on_edge [expr {$x0 == [$die xMin]}]
-        set in_order [expr {$previous eq "" || $position < $previous}]
+      # North and south edges run west to east, west and east edges north to south
+      switch $side {
+        north { set position [expr {($x0 + $x1) / 2}]; set on_edge [expr {$y1 == [$die yMax]}] }
+        south { set position [expr {($x0 + $x1) / 2}]; set on_edge [expr {$y0 == [$die yMin]}] }
+        west  { set position [expr {-($y0 + $y1) / 2}]; set on_edge [expr {$x0 == [$die xMin]}] }
+        east  { set position [expr {-($y0 + $y1) / 2}]; set on_edge [expr {$x1 == [$die xMax]}] }
       }
+      set in_order [expr {$previous eq "" || $position > $previous}]
       if {!$on_edge} {
         lappend faults "[$bterm getName] is not on the $side edge"
       }
@@ -181,10 +181,29 @@ foreach bterm [$block getBTerms] {
     lappend faults "[$bterm getName] has no side"
   }
 }
-verdict pins $faults [format "%d north pins on %s, %d west pins on %s, none south or east" \
-  [dict get $counts north] [join $north_pin_layers /] [dict get $counts west] [join $west_pin_layers /]]
 
-# Macros: place in the row, orientation, pin channels
+# The core clock enters on the floorplan's clock entry edge
+set clock_side ""
+dict for {side plan} $pin_edges {
+  if {"clk_core" in [dict get $plan ports]} {
+    set clock_side $side
+  }
+}
+if {$clock_side ne $clock_entry} {
+  lappend faults "clk_core is on the [expr {$clock_side eq "" ? "no" : $clock_side}] edge, not the $clock_entry edge of the settings"
+}
+set summary {}
+foreach side {north west east south} {
+  if {[dict exists $counts $side]} {
+    lappend summary [format "%d %s pins on %s" [dict get $counts $side] $side [join [dict get $pin_edges $side layers] /]]
+  } else {
+    lappend summary "none $side"
+  }
+}
+verdict pins $faults "[join $summary {, }]; clk_core enters on the $clock_entry edge"
+
+# Macros: place in the south row (the base) or at the places of the arrangement, orientation,
+# inside the core and clear of each other, pin channels
 set faults {}
 set store_macros {}
 foreach macro $macros {
@@ -192,19 +211,32 @@ foreach macro $macros {
   dict lappend store_macros [lindex [split $name .] 0] $name
 }
 set row {}
-foreach {store position orientation before} $macro_row {
-  if {![dict exists $store_macros $store] || $position >= [llength [dict get $store_macros $store]]} {
-    lappend faults "no macro $position in $store"
-    continue
+if {[llength $macro_row]} {
+  set arrangement "in the south row"
+  foreach {store position orientation before} $macro_row {
+    if {![dict exists $store_macros $store] || $position >= [llength [dict get $store_macros $store]]} {
+      lappend faults "no macro $position in $store"
+      continue
+    }
+    lappend row [list [$block findInst [lindex [lsort -dictionary [dict get $store_macros $store]] $position]] $orientation {}]
   }
-  lappend row [list [$block findInst [lindex [lsort -dictionary [dict get $store_macros $store]] $position]] $orientation]
+} else {
+  set arrangement "at the places of arrangement $macro_arrangement"
+  foreach {store position orientation x y} $macro_places {
+    if {![dict exists $store_macros $store] || $position >= [llength [dict get $store_macros $store]]} {
+      lappend faults "no macro $position in $store"
+      continue
+    }
+    lappend row [list [$block findInst [lindex [lsort -dictionary [dict get $store_macros $store]] $position]] $orientation [list $x $y]]
+  }
 }
 if {[llength $row] != [llength $macros]} {
-  lappend faults "[llength $macros] macros, [llength $row] in the row of the settings"
+  lappend faults "[llength $macros] macros, [llength $row] in the arrangement of the settings"
 }
 set previous_x -1
+lassign [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin track_count track_step
 foreach item $row {
-  lassign $item macro orientation
+  lassign $item macro orientation place
   set name [$macro getName]
   set box [$macro getBBox]
   if {[$macro getOrient] ni {R0 MY}} {
@@ -218,13 +250,24 @@ foreach item $row {
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     lappend faults "$name lies outside the core"
   }
-  if {[$box yMin] - [$core yMin] > 0.1 * $dbu} {
-    lappend faults "$name is not on the south edge of the core"
+  if {![llength $place]} {
+    if {[$box yMin] - [$core yMin] > 0.1 * $dbu} {
+      lappend faults "$name is not on the south edge of the core"
+    }
+    if {[$box xMin] <= $previous_x} {
+      lappend faults "$name is out of order in the row"
+    }
+    set previous_x [$box xMin]
+  } else {
+    # At its place: x exactly, y raised onto the M4 tracks by less than one track
+    lassign $place x y
+    set dx [expr {[$box xMin] - [$core xMin] - round($x * $dbu)}]
+    set dy [expr {[$box yMin] - [$core yMin] - round($y * $dbu)}]
+    if {$dx != 0 || $dy < 0 || $dy >= $track_step} {
+      lappend faults [format "%s stands at %.3f %.3f in the core, not at its place %.3f %.3f" $name \
+        [um [expr {[$box xMin] - [$core xMin]}]] [um [expr {[$box yMin] - [$core yMin]}]] $x $y]
+    }
   }
-  if {[$box xMin] <= $previous_x} {
-    lappend faults "$name is out of order in the row"
-  }
-  set previous_x [$box xMin]
   lassign [$macro getOrigin] x y
   if {$x % 1 || $y % 1} {
     lappend faults "$name is off the manufacturing grid"
@@ -256,8 +299,8 @@ foreach item $row {
     lappend faults [format "%s faces a channel of %.2f um, under %.1f um" $name [um $room] $channel_width_min]
   }
 }
-verdict macros $faults [format "%d macros in the south row, R0 or MY, each pin edge on a channel of %.1f um or more" \
-  [llength $macros] $channel_width_min]
+verdict macros $faults [format "%d macros %s, R0 or MY, inside the core, each pin edge on a channel of %.1f um or more" \
+  [llength $macros] $arrangement $channel_width_min]
 
 # Scan chains
 proc output_of {inst} {

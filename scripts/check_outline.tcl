@@ -1,9 +1,8 @@
 # Starting utilization and outline check
 
-# The specification's 50% start and 2.5 width over height, with their margins.
-# Cells and macros count, taps and other cells without logic do not.
-set utilization_range {45.0 55.0}
-set aspect_range {2.3 2.7}
+# The floorplan's starting utilization (the specification's 50%) within 5 points, and its outline
+# ratio (the base's 2.5 width over height, the tall derivative's 2.5 height over width) within the
+# range of its settings. Cells and macros count, taps and other cells without logic do not.
 set physical {TAPCELL* FILLER* DECAP*}
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -11,6 +10,9 @@ if {![info exists ::env(PLATFORM_DIR)]} {
   set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 }
 source $root/flow/settings/platform.tcl
+source $root/flow/settings/floorplan.tcl
+set utilization_range [list [expr {100 * $core_utilization - 5}] [expr {100 * $core_utilization + 5}]]
+lassign $outline_ratio ratio_name ratio_low ratio_high
 
 set def [lindex $argv 0]
 if {$def eq ""} {
@@ -144,13 +146,15 @@ set verdict [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "FAI
 puts [format "Outline: starting utilization %.1f%%, allowed %.0f to %.0f%%: %s" $utilization $low $high $verdict]
 incr failed [expr {$verdict eq "FAIL"}]
 
-lassign $aspect_range low high
+puts "Outline: floorplan $floorplan"
 foreach {name width height} [list core $core_width $core_height die $die_width $die_height] {
-  set aspect [expr {$width / $height}]
-  set verdict [expr {$aspect >= $low && $aspect <= $high ? "PASS" : "FAIL"}]
-  puts [format "Outline: %s width over height %.2f, allowed %.1f to %.1f: %s" $name $aspect $low $high $verdict]
+  set ratio [expr {$ratio_name eq "height_over_width" ? $height / $width : $width / $height}]
+  set verdict [expr {$ratio >= $ratio_low && $ratio <= $ratio_high ? "PASS" : "FAIL"}]
+  puts [format "Outline: %s %s %.2f, allowed %.1f to %.1f: %s" $name [string map {_ " "} $ratio_name] $ratio \
+    $ratio_low $ratio_high $verdict]
   incr failed [expr {$verdict eq "FAIL"}]
 }
+puts [format "Outline: die area %.1f um2" [expr {$die_width * $die_height}]]
 
 if {$failed} {
   puts "Outline: FAIL, $failed of 3 checks"

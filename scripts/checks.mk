@@ -6,7 +6,8 @@ include tools/checks.mk
 RESULTS ?= build/flow/results
 REPORTS ?= build/flow/reports
 LOGS ?= build/flow/logs
-CHECKS := build/checks
+# Own checks of the floorplan under build, beside its flow folder (build/checks for the base)
+CHECKS := $(patsubst %/flow,%,$(FLOW))/checks
 
 # Netlist under check: the final one once it exists, else the placed one
 CHECK_NETLIST ?= $(if $(wildcard $(RESULTS)/6_final.v),$(RESULTS)/6_final.v,$(RESULTS)/3_place.v)
@@ -96,12 +97,12 @@ $(CHECK_FLOORPLAN_DEF): $(RESULTS)/2_1_floorplan.odb
 check-outline: $(CHECK_FLOORPLAN_DEF)
 	tclsh scripts/check_outline.tcl $(CHECK_FLOORPLAN_DEF)
 
-check-outline-fails: $(FLOW)/platform/fakeregfile_128x64.lef
+check-outline-fails: $(MACRO_LEF)
 	@mkdir -p $(CHECKS)
 	@if tclsh scripts/check_outline.tcl tests/cases/outline_square.def > $(CHECKS)/outline_fails.log; then \
 	  cat $(CHECKS)/outline_fails.log; echo "Outline passed a square floorplan at low utilization"; exit 1; fi
 	@cat $(CHECKS)/outline_fails.log
-	@for check in "starting utilization" "core width" "die width"; do \
+	@for check in "starting utilization" "core [a-z ]*over" "die [a-z ]*over"; do \
 	  grep -q "^Outline: $$check.*FAIL" $(CHECKS)/outline_fails.log || \
 	    { echo "Outline missed the fault in $$check"; exit 1; }; done
 	@echo "Outline failed on the square floorplan, as it should"

@@ -1,6 +1,6 @@
-# Sign-off settings that the base and the 1.06 GHz revision share: macros, port drivers,
-# bump sites, listed constant and unread ports, crossings, scan and the size and link goals.
-# Each revision's configuration includes this file beside the locked limits.
+# Sign-off settings that every configuration shares: macros, port drivers, listed constant and
+# unread ports, crossings, scan and the size and link goals. Each configuration includes this
+# file beside the locked limits and the bump sites of its outline (NAME.power.toml).
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -21,28 +21,6 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
-
-# Bump sites of the power grid, from the specification's Power grid section: a grid of about
-# 40 um over the core, each net's bump on its nearest M9 strap (make power-sources prints them)
-[power]
-sources.VDD = [
-  ["M9", 21.780, 20.520], ["M9", 21.780, 59.400], ["M9", 21.780, 98.280],
-  ["M9", 64.980, 20.520], ["M9", 64.980, 59.400], ["M9", 64.980, 98.280],
-  ["M9", 108.180, 20.520], ["M9", 108.180, 59.400], ["M9", 108.180, 98.280],
-  ["M9", 144.180, 20.520], ["M9", 144.180, 59.400], ["M9", 144.180, 98.280],
-  ["M9", 187.380, 20.520], ["M9", 187.380, 59.400], ["M9", 187.380, 98.280],
-  ["M9", 230.580, 20.520], ["M9", 230.580, 59.400], ["M9", 230.580, 98.280],
-  ["M9", 273.780, 20.520], ["M9", 273.780, 59.400], ["M9", 273.780, 98.280],
-]
-sources.VSS = [
-  ["M9", 25.380, 20.520], ["M9", 25.380, 59.400], ["M9", 25.380, 98.280],
-  ["M9", 61.380, 20.520], ["M9", 61.380, 59.400], ["M9", 61.380, 98.280],
-  ["M9", 104.580, 20.520], ["M9", 104.580, 59.400], ["M9", 104.580, 98.280],
-  ["M9", 147.780, 20.520], ["M9", 147.780, 59.400], ["M9", 147.780, 98.280],
-  ["M9", 190.980, 20.520], ["M9", 190.980, 59.400], ["M9", 190.980, 98.280],
-  ["M9", 226.980, 20.520], ["M9", 226.980, 59.400], ["M9", 226.980, 98.280],
-  ["M9", 270.180, 20.520], ["M9", 270.180, 59.400], ["M9", 270.180, 98.280],
-]
 
 # Constant fields of the outgoing formats, as the interface chapter fixes them:
 # the request and data slots' zero fields, DataID[0] and the top opcode bits of

@@ -1,4 +1,5 @@
-include = ["signoff/maltese_c2c.limits.toml", "signoff/maltese_c2c.common.toml"]
+include = ["signoff/maltese_c2c.limits.toml", "signoff/maltese_c2c.common.toml",
+  "signoff/maltese_c2c.power.toml"]
 design = "design.json"
 patience = 3
 

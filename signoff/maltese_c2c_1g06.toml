@@ -1,7 +1,8 @@
 # The 1.06 GHz bin: the routed base database itself, signed off with a core period of 943 ps, the
 # period that the flow targets. It shares the locked limits and the settings of the base's
 # configuration.
-include = ["signoff/maltese_c2c.limits.toml", "signoff/maltese_c2c.common.toml"]
+include = ["signoff/maltese_c2c.limits.toml", "signoff/maltese_c2c.common.toml",
+  "signoff/maltese_c2c.power.toml"]
 
 # The base's design description with the 943 ps clk_core target and the bin's constraints, which
 # make writes (scripts/bin_design.py, scripts/bin_constraints.py)

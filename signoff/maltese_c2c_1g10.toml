@@ -1,6 +1,7 @@
 # The 1.10 GHz speed grade: timing ECO rounds on the routed base database, signed off with a core
 # period of 909 ps. It holds both locked limits files and the settings of the base's configuration.
-include = ["signoff/maltese_c2c.limits.toml", "signoff/maltese_c2c_1g10.limits.toml", "signoff/maltese_c2c.common.toml"]
+include = ["signoff/maltese_c2c.limits.toml", "signoff/maltese_c2c_1g10.limits.toml", "signoff/maltese_c2c.common.toml",
+  "signoff/maltese_c2c.power.toml"]
 
 # The base's design description with the 909 ps clk_core target and the bin's constraints, which
 # make writes (scripts/bin_design.py, scripts/bin_constraints.py)

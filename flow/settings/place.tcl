@@ -53,9 +53,8 @@ set spare_focus_kit {
   xor2 1 xnor2 2 flop 2
 }
 
-# Grid of tiles over the core, columns and rows. A tile with fewer placed cells than this, being
-# mostly macro, gets no cluster.
-set spare_grid {8 2}
+# A tile of the floorplan's spare grid (spare_grid, columns and rows over the core) with fewer
+# placed cells than this, being mostly macro, gets no cluster.
 set spare_tile_min_cells 500
 
 # Regions of the late fixes, found by the names that synthesis keeps on their registers
