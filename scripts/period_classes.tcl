@@ -114,13 +114,23 @@ proc describe_path {end} {
     incr stages
   }
   set launch [expr {[[lindex [$end points] 0] arrival] * 1e12}]
+  # The launch clock's arrival at the start register's clock pin (at the slow corner), in ps
+  set start_pin [[[$end path] start_path] pin]
+  set launch_clock ""
+  if {![get_property $start_pin is_port]} {
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start_pin]] {
+      if {[get_property $pin is_register_clock]} {
+        set launch_clock [get_property $pin arrival_max_rise]
+      }
+    }
+  }
   set capture [expr {[$end target_clk_delay] * 1e12}]
   set cells {}
   foreach master [lsort [dict keys $masters]] {
     lappend cells "[dict get $masters $master] [regsub {_ASAP7_75t} $master ""]"
   }
   set start [get_full_name [[[$end path] start_path] pin]]
-  return [list $start [get_full_name [$end pin]] $stages $launch $capture [join $cells ", "]]
+  return [list $start [get_full_name [$end pin]] $stages $launch $capture [join $cells ", "] $launch_clock]
 }
 
 # Write the classes, worst first
@@ -137,7 +147,7 @@ dict for {class data} $classes {
 foreach entry [lsort -real -index 1 $order] {
   set class [lindex $entry 0]
   set data [dict get $classes $class]
-  lassign [describe_path [dict get $data worst]] start finish stages launch capture cells
+  lassign [describe_path [dict get $data worst]] start finish stages launch capture cells launch_clock
   puts $channel ""
   puts $channel "Class: $class"
   puts $channel [format "  endpoints %d, failing %d  worst slack %.1f ps  TNS %.1f ps" [dict get $data count] \
@@ -145,6 +155,10 @@ foreach entry [lsort -real -index 1 $order] {
   puts $channel "  worst: $start -> $finish"
   puts $channel [format "  %d stages, first arrival %.1f ps (launch clock and its register), capture clock %.1f ps" \
     $stages $launch $capture]
+  if {$launch_clock ne ""} {
+    puts $channel [format "  clock arrivals: launch %.1f ps, capture %.1f ps, launch later by %.1f ps" \
+      $launch_clock $capture [expr {$launch_clock - $capture}]]
+  }
   puts $channel "  cells: $cells"
 }
 close $channel
