@@ -71,7 +71,15 @@ eco-check-caps-fails:
 	  cat $(ECO_LOGS)/caps_fails_removed.log; echo "ECO caps with removals allowed passed a layout with faults"; exit 1; fi
 	@grep -q "^ECO caps: removed instances: counted in the changed share ([1-9]" $(ECO_LOGS)/caps_fails_removed.log || \
 	  { echo "ECO caps with removals allowed did not count the removed instances"; exit 1; }
-	@echo "ECO caps failed on every fault, as it should, and counted removals where they are allowed"
+	@grep -q "^ECO caps: pins swapped on 2 instances, 1 of them also resized or moved; 1 counted" $(ECO_LOGS)/caps_fails.log || \
+	  { echo "ECO caps did not count the swapped pins once per instance"; exit 1; }
+	@if python3 scripts/check_eco_caps.py tests/cases/eco_caps_base.def tests/cases/eco_caps_swapped.def \
+	    > $(ECO_LOGS)/caps_fails_swapped.log; then \
+	  cat $(ECO_LOGS)/caps_fails_swapped.log; echo "ECO caps passed a layout whose only change is a pin swap over the cap"; exit 1; fi
+	@cat $(ECO_LOGS)/caps_fails_swapped.log
+	@grep -q "^ECO caps: changed instances: FAIL (1 of 11" $(ECO_LOGS)/caps_fails_swapped.log || \
+	  { echo "ECO caps did not count the swapped instance as changed"; exit 1; }
+	@echo "ECO caps failed on every fault, as it should, counted removals where they are allowed, and counted pin swaps"
 
 # The speed grade's netlist proved equal to the RTL, as the base's placed netlist is
 ECO_PROOF_DIR = $(realpath $(ECO))/equivalence

@@ -12,10 +12,15 @@ FILL = re.compile(r"^FILLER")
 FLAVOUR = re.compile(r"_ASAP7_75t_([A-Z]+)$")
 
 
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
 def read_def(path):
-    """Components (name -> master, place) and a hash of the special nets of one DEF."""
+    """Components (name -> master, place), each instance's pins (name -> {pin: net}) and a hash of
+    the special nets of one DEF."""
     print(f"ECO caps: reading {path}", flush=True)
     components = {}
+    pins = {}
     grid = hashlib.sha256()
     section = None
     pending = ""
@@ -26,6 +31,27 @@ def read_def(path):
                 continue
             if line.startswith("END COMPONENTS"):
                 section = None
+                continue
+            if line.startswith("NETS "):
+                section = "nets"
+                pending = ""
+                continue
+            if line.startswith("END NETS"):
+                section = None
+                continue
+            if section == "nets":
+                # A net's connections stand before its first '+'; join its lines up to the ';'
+                pending += line
+                if not pending.rstrip().endswith(";"):
+                    continue
+                text = " ".join(pending.split())
+                pending = ""
+                if not text.startswith("- "):
+                    raise SystemExit(f"ECO caps: FAIL, unparsed net in {path}: {text[:80]}")
+                net = text.split()[1]
+                for inst, pin in CONNECTION.findall(text.split(" + ")[0]):
+                    if inst != "PIN":
+                        pins.setdefault(inst, {})[pin] = net
                 continue
             if line.startswith("SPECIALNETS "):
                 section = "special"
@@ -53,7 +79,9 @@ def read_def(path):
             components[name] = (master, place)
     if not components:
         raise SystemExit(f"ECO caps: FAIL, no components in {path}")
-    return components, grid.hexdigest()
+    if not pins:
+        raise SystemExit(f"ECO caps: FAIL, no connections in the NETS section of {path}")
+    return components, pins, grid.hexdigest()
 
 
 def is_fill(master):
@@ -74,8 +102,8 @@ def main():
     args = parser.parse_args()
     macros = set(args.macros.split(","))
 
-    base, base_grid = read_def(args.base)
-    eco, eco_grid = read_def(args.eco)
+    base, base_pins, base_grid = read_def(args.base)
+    eco, eco_pins, eco_grid = read_def(args.eco)
 
     # Compare every instance but fill, which the rounds lay again, unless only metal may change
     base_cells = {name: value for name, value in base.items() if args.metal_only or not is_fill(value[0])}
@@ -93,7 +121,17 @@ def main():
             resized.append(name)
         elif base_place != eco_place:
             moved.append(name)
-    changed = len(added) + len(resized) + len(moved) + (len(removed) if args.allow_removed else 0)
+    # Pin swaps: an instance whose pins join the same nets as in the base, but in another order
+    # (the router swaps equivalent inputs). It changes which net each pin connects to, so it counts
+    # as a changed instance, once, however else it changed.
+    swapped = []
+    for name in set(base_cells) & set(eco_cells):
+        before = base_pins.get(name, {})
+        after = eco_pins.get(name, {})
+        if before != after and sorted(before.values()) == sorted(after.values()):
+            swapped.append(name)
+    swapped_only = [name for name in swapped if name not in set(resized) | set(moved)]
+    changed = len(added) + len(resized) + len(moved) + len(swapped_only) + (len(removed) if args.allow_removed else 0)
     logical = [name for name, value in base_cells.items() if not value[0].startswith("TAPCELL")]
     share = 100.0 * changed / len(logical)
 
@@ -111,8 +149,10 @@ def main():
     slvt = 100.0 * flavours.get("SL", 0) / cells if cells else 100.0
 
     print(f"ECO caps: base instances {len(logical)}, taps" + (" aside, fill included" if args.metal_only else " and fill aside"))
-    print(f"ECO caps: added {len(added)}, resized or swapped {len(resized)}, moved {len(moved)}, "
+    print(f"ECO caps: added {len(added)}, resized or Vt-swapped {len(resized)}, moved {len(moved)}, "
           f"removed {len(removed)}")
+    print(f"ECO caps: pins swapped on {len(swapped)} instances, {len(swapped) - len(swapped_only)} of them "
+          f"also resized or moved; {len(swapped_only)} counted as changed for their swap alone")
     failed = False
 
     def verdict(title, passed, detail):
