@@ -171,11 +171,13 @@ VIEW_NAME := maltese_c2c_$(FLOORPLAN)
 endif
 $(eval $(call views_rules,views,$(RESULTS)/6_final.odb,constraints,$(FLOW)/views,$(VIEW_NAME),$(RESULTS)/6_final.gds,$(LOGS)))
 
-# Pin order of each edge of the routed layout, a table that the integration notes include
+# Pin order of each edge of the routed layout, a table that the integration notes include: the
+# base's in doc/pin_order.rst, another floorplan's in doc/pin_order_NAME.rst
+PIN_ORDER := doc/pin_order$(if $(filter-out base,$(FLOORPLAN)),_$(FLOORPLAN)).rst
 .PHONY: pin-order
-pin-order: doc/pin_order.rst
+pin-order: $(PIN_ORDER)
 
-doc/pin_order.rst: $(RESULTS)/6_final.def scripts/pin_order.tcl
+$(PIN_ORDER): $(RESULTS)/6_final.def scripts/pin_order.tcl
 	tclsh scripts/pin_order.tcl $(RESULTS)/6_final.def $@
 
 # Floorplan and scan targets on the placed layout, and the same check seen to fail on faults
@@ -195,18 +197,21 @@ check-floorplan-fails: $(RESULTS)/3_place.def
 early: $(RESULTS)/3_place.def
 	signoff run signoff/maltese_c2c.toml --early $(RESULTS)/3_place.def
 
-# Picture of the placed layout
-image: doc/images/placed.png
+# Pictures of the layout: the base's in doc/images/NAME.png, another floorplan's in NAME_FLOORPLAN.png
+IMAGE_SUFFIX := $(if $(filter-out base,$(FLOORPLAN)),_$(FLOORPLAN))
 
-doc/images/placed.png: $(RESULTS)/3_place.def scripts/layout_image.tcl
+# Picture of the placed layout
+image: doc/images/placed$(IMAGE_SUFFIX).png
+
+doc/images/placed$(IMAGE_SUFFIX).png: $(RESULTS)/3_place.def scripts/layout_image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
 
 # Picture of the routed layout, about 1600 pixels wide
-image-routed: doc/images/routed.png
+image-routed: doc/images/routed$(IMAGE_SUFFIX).png
 
-doc/images/routed.png: $(RESULTS)/6_final.def scripts/layout_image.tcl
+doc/images/routed$(IMAGE_SUFFIX).png: $(RESULTS)/6_final.def scripts/layout_image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/layout_image_routed.log 2>&1
@@ -246,7 +251,7 @@ FLOORPLAN_BUILD := gds views views-1g06 bin-1g06 eco-gds eco-views eco-constrain
 FLOORPLAN_CHECKS := own-checks eco-own-checks
 else
 FLOORPLAN_BUILD := gds views views-1g06 bin-1g06
-FLOORPLAN_CHECKS := own-checks check-floorplan check-floorplan-fails
+FLOORPLAN_CHECKS := own-checks check-floorplan check-floorplan-fails equivalence
 endif
 .PHONY: floorplan-build floorplan-checks
 floorplan-build: $(FLOORPLAN_BUILD)
