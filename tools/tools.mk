@@ -32,9 +32,14 @@ define equivalence_check
 	  tail -5 $(abspath $(3))/eqcheck.log; exit $$status
 endef
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-final
 equivalence: $(RESULTS)/3_place.odb
 	$(call equivalence_check,$(RESULTS)/3_place.odb,$(EQCHECK_DIR),$(LOGS))
+
+# The same proof on the routed database's netlist
+equivalence-final: $(RESULTS)/6_final.odb
+	@mkdir -p $(LOGS)/final
+	$(call equivalence_check,$(RESULTS)/6_final.odb,$(EQCHECK_DIR)_final,$(LOGS)/final)
 
 # laypnr's own steps after the detailed route (finish_route, repair_routed_timing), which the
 # routing script sources where this names them
