@@ -215,9 +215,15 @@ reason = "synthesis stores the complement of these registers, or of some of thei
 # does not name them, and in release 3.0 no listed register reaches the reissue queue's write
 # pointer. The RTL side names a FIFO's count by the wire it drives (u_packer.issue_count,
 # response_queue_count). The project's equivalence check proves them, as every register.
+# u_mesh_egress.u_response_queue.read_pointer joined the list in release 3.1: in the tall
+# derivative's netlist (the same synthesized netlist as the base's) the check paired this pointer
+# while the same FIFO's count and write pointer stay unpaired, and from start states that make no
+# consistent FIFO its random runs saw the queue's outputs (mesh_txrsp_flitv, mesh_txrsp_flit[41])
+# differ; release 3.0's base paired none of the three.
 [[retimed]]
 registers = ["response_queue_count", "u_mesh_egress.u_own_queue.read_pointer",
-  "u_mesh_egress.u_response_queue.count", "u_mesh_egress.u_response_queue.write_pointer",
+  "u_mesh_egress.u_response_queue.count", "u_mesh_egress.u_response_queue.read_pointer",
+  "u_mesh_egress.u_response_queue.write_pointer",
   "u_mesh_ingress.issue_reserved", "u_mesh_ingress.u_request_queue.read_pointer",
   "u_packer.data_reserved", "u_packer.issue_count", "u_packer.reissue_count",
   "u_packer.u_issue_queue.count", "u_packer.u_issue_queue.write_pointer",
