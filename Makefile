@@ -193,6 +193,13 @@ check-floorplan-fails: $(RESULTS)/3_place.def
 	    { echo "check_floorplan missed the fault in $$check"; exit 1; }; done
 	@echo "check_floorplan failed on every fault, as it should"
 
+# Nets over each macro and along each channel of the floorplan, counted before placement
+.PHONY: macro-crossings
+macro-crossings: $(CHECK_FLOORPLAN_DEF)
+	MACRO_CROSSINGS=$(REPORTS)/macro_crossings.txt CHECK_DEF=$(CHECK_FLOORPLAN_DEF) \
+	  $(call layout_check,scripts/macro_crossings.tcl,$(LOGS)/macro_crossings.log)
+	@cat $(REPORTS)/macro_crossings.txt
+
 # Early sign-off on the placed layout
 early: $(RESULTS)/3_place.def
 	signoff run signoff/maltese_c2c.toml --early $(RESULTS)/3_place.def
