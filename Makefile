@@ -50,6 +50,9 @@ $(BINS)/%/design.json: design.json scripts/bin_design.py
 # speed grade); make signoff adds the own checks and the sign-off command.
 .DEFAULT_GOAL := all
 
+# Run-time copy of the register file's abstract, which every stage of both floorplans reads (set ahead of
+# the included rules, which name it as a prerequisite)
+MACRO_LEF := build/flow/platform/fakeregfile_128x64.lef
 include tools/tools.mk
 include scripts/checks.mk
 
@@ -78,8 +81,6 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
 endef
 
-# Run-time copy of the register file's abstract, which every stage of both floorplans reads
-MACRO_LEF := build/flow/platform/fakeregfile_128x64.lef
 $(MACRO_LEF): scripts/macro_lef.tcl
 	tclsh scripts/macro_lef.tcl $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $@
 
