@@ -17,7 +17,11 @@ base database, and are fixed in the RTL of release 3.0. FR3 and FR4 are
 fixed in the text. R10 and R11 come from
 the review of revision 2.1's change, which read only the specification, the
 Interface chapter and the RTL patch, worked its cases by hand and
-simulated nothing.
+simulated nothing. TD1 to TD8 come from two readings of the plan's section
+on the tall derivative against the requirements, the locked limits and
+release 3.0's floorplan scripts and settings, before the derivative was
+built; each names the run that covers it, and the run record Tall
+derivative holds the figures.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +326,89 @@ simulated nothing.
        send every beat it owes before it deactivates, or to activate the
        link again to send them.
      - none, an integration requirement
+   * - TD1
+     - The four write-data macros are 33.25 um wide each, 133 um side by
+       side, and the tall core is 116.64 um wide, so the base's single row
+       of macros along an edge cannot be placed.
+     - serious
+     - The macros stand as two pairs, each pin edge facing a channel of
+       standard cells. Three arrangements were designed (A, B, C) and C was
+       chosen from placed and globally routed timing at 943 ps and the
+       congestion (Specification, Floorplan, Tall derivative).
+     - The floorplan check places every macro at its place, inside the
+       core and clear of the others, and fails a macro mirrored, moved
+       and overlapping another (``make FLOORPLAN=tall check-floorplan-fails``);
+       the record gives each arrangement's placed and global-route figures
+   * - TD2
+     - The base's core turned on end is 291.384 um tall, 539.6 pairs of
+       0.54 um rows, so the flow would round the height and miss the
+       outline it was given.
+     - moderate
+     - Core 116.640 by 291.600 um (540 pairs), die 118.80 by 293.76 um,
+       34,898.7 um2, height 2.47 times the width.
+     - The outline check on the derivative (die area 34,898.7 um2, die
+       height over width 2.47, core 2.50) and the die-area and ratio goals
+       of both its sign-off configurations
+   * - TD3
+     - The plan did not say which half each flow crosses, so a store
+       placed by unit alone could sit in the other flow's half and double
+       its wires.
+     - moderate
+     - The transmit flow crosses the north half and the receive flow the
+       south half; the write-data, byte-enable and request stores stand in
+       the north half and the reverse map in the south half.
+     - The record's wire length (613,226 um routed against the base's
+       692,620 um) and worst classes beside the base's
+   * - TD4
+     - Building the derivative in the same commit could move the released
+       base unseen, since every stage wrote one results folder that the
+       speed grade starts from.
+     - serious
+     - ``FLOORPLAN`` chooses the settings file and gives the derivative
+       its own build folder (``build/tall/``); the base's settings moved
+       unchanged into ``flow/settings/floorplan_base.tcl``.
+     - The base's and the speed grade's DEF and GDS built from the new
+       commits equal release 3.0's by SHA-256, recorded in the run record
+   * - TD5
+     - Stacked write-data macros could leave a 256-bit bus to cross each
+       macro on M6 alone, as in the base, where 256 nets over 192 M6 tracks
+       reached 121% to 122% at global route.
+     - serious
+     - Each arrangement's nets over each macro and along each channel
+       were counted before placement (``scripts/macro_crossings.tcl``):
+       A and C cross no RAM, with 769 nets along their shared channel
+       against 1,159 vertical tracks (66%); B crosses its RAMs at 149% of
+       the M6 tracks of their pin band, as the base does.
+     - That count beside each arrangement's global-route overflow in the
+       record (A 52 edges, B 10, C 10; the base 16)
+   * - TD6
+     - The IR sources were the base's bump sites, in the shared sign-off
+       settings at x up to 273.78 um, outside a 118.8 um die, and included
+       files cannot override each other.
+     - serious
+     - The sources stand in one file per outline:
+       ``signoff/maltese_c2c.power.toml``, the base's unchanged, and
+       ``signoff/maltese_c2c_tall.power.toml``, written by
+       ``make power-sources FLOORPLAN=tall`` (3 columns 38.88 um apart, 7
+       rows 41.66 um apart).
+     - The derivative's IR check in both of its sign-off runs
+   * - TD7
+     - The base's spare grid of 8 by 2 tiles spreads the spares badly on
+       the tall core: tiles of 14.6 by 145.8 um, up to 73 um from a
+       cluster.
+     - moderate
+     - The grid turns with the outline (2 by 8), and the rule gives 16
+       grid clusters and the 5 focus clusters, 605 cells.
+     - ``scripts/spare_reach.py`` on the routed DEFs: farthest cell 65.9 um
+       from a cluster (base 92.8 um), mean 20.0 um (base 19.7 um)
+   * - TD8
+     - The plan's edge pin counts were wrong: the west edge holds 948
+       pins and the east edge 1,028, not 951 and 1,025.
+     - moderate
+     - Corrected in the plan; the floorplan check takes its counts from
+       the port list and fails any port without an edge.
+     - The floorplan check on the derivative: 948 west, 1,028 east and 131
+       north pins, every port on its edge in order
 
 Two smaller points went into the plan without a row. The reverse map's
 model states what a read returns when the same word is written in the same

@@ -11,7 +11,9 @@ signed off at two periods, 980 ps for the 1.02 GHz bin and 943 ps for the
 1.06 GHz bin. The 1.10 GHz speed grade, at 909 ps, is made from the routed
 base by timing ECO and has the same netlist function (Bins and views). The
 RTL holds the fix of the mesh ingress that revision 2.1 made in metal
-(Changes from revision 2.1). This chapter lists what the chip around the
+(Changes from revision 2.1). A tall derivative of the same RTL, for a slot between the mesh to the
+west and the adapter to the east, has its own outline, pins and views
+(The tall derivative). This chapter lists what the chip around the
 bridge must provide and what it receives. The ports, formats and behaviour
 themselves are in the Interface chapter.
 
@@ -602,8 +604,10 @@ The speed grade's rounds only resize cells, swap their Vt, add buffers and
 move cells. The logic, the macros, the pins, the power grid and the clock
 tree stay the base's, at most 5% of the instances may change across all
 rounds, and at most 28% of the cells may be SLVT. Its one round resized
-130 cells and moved 8, 0.22% of the instances, and 2.51% of its cells are
-SLVT. The speed grade comes with its record of rounds, which
+130 cells and moved 8 (the sign-off ``frozen`` check's counts), and the
+router swapped pins on 41 cells; ``make eco-check-caps`` counts 174 of
+63,500 instances changed, 0.27% (130 resized, 4 moved, 40 with only their
+pins swapped), and 2.51% of its cells are SLVT. The speed grade comes with its record of rounds, which
 gives WNS, TNS, hold slack and changed instances for each round (run record
 Release 3.0).
 
@@ -717,6 +721,139 @@ These items change:
 
 The Specification (History of releases) says what each earlier release
 changed.
+
+The tall derivative
+-------------------
+
+The tall derivative is the same RTL (frozen at 231fab7), constraints,
+clocks, modes, port budgets and limits in an outline turned on end, for a
+die on which the bridge stands between the mesh, to its west, and the
+die-to-die adapter, to its east. Its data flows across the block's width
+instead of along it. A chip uses one of the two abstracts, the base's or
+the derivative's, never both on one link: they share the cell name
+``maltese_c2c`` in every LEF, Liberty model and netlist, and differ in
+outline, pin places and power feed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Base (release 3.0)
+     - Tall derivative
+   * - Die
+     - 293.544 x 118.800 um
+     - 118.800 x 293.760 um, 34,898.7 um2, 2.47 times as tall as wide
+   * - Core
+     - 291.384 x 116.640 um
+     - 116.640 x 291.600 um (540 pairs of rows)
+   * - North edge, west to east
+     - adapter transmit, adapter receive, mesh inputs, mesh outputs
+       (1,976 pins on M5/M7)
+     - AHB-Lite, clocks, resets and test in the base's west-edge order
+       (131 pins on M5/M7, 0.89 um apart)
+   * - West edge, north to south
+     - AHB-Lite, clocks, resets and test (131 pins on M4/M6)
+     - mesh inputs, then mesh outputs (948 pins on M4/M6, 0.307 um apart)
+   * - East edge, north to south
+     - none
+     - adapter transmit, then adapter receive (1,028 pins on M4/M6,
+       0.283 um apart)
+   * - South edge
+     - none
+     - none
+   * - Bit order
+     - each bus from bit 0 at its west end
+     - each bus from bit 0 at its north end, in the same order within each
+       port
+   * - ``clk_core`` enters
+     - on the west edge
+     - on the north edge
+   * - Macros
+     - one row along the south edge
+     - the request store and byte-enable store in a row along the north
+       edge, the four write-data RAMs as two stacked pairs below it with
+       their pin edges facing a shared channel, the reverse tag map in the
+       south half
+   * - Bump sites
+     - 7 columns by 3 rows (Power feed)
+     - 3 columns by 7 rows, below
+   * - Configurations
+     - ``maltese_c2c`` (980 ps), ``maltese_c2c_1g06`` (943 ps),
+       ``maltese_c2c_1g10`` (909 ps)
+     - ``maltese_c2c_tall`` (980 ps), ``maltese_c2c_tall_1g06`` (943 ps)
+
+The pin layers alternate within each edge, so each layer's pins stand about
+0.6 um apart on the west and east edges, twice the base's north-edge
+spacing per layer. ``make pin-order FLOORPLAN=tall`` writes the derivative's
+table of every pin in order along its edge, which is included below.
+
+.. include:: pin_order_tall.rst
+
+**Power feed.** The Specification's bump grid of about 40 um laid on the
+tall core gives 3 columns 38.88 um apart and 7 rows 41.66 um apart, 21 sites
+for each net, at x = (i + 0.5) x 38.88 um and y = (j + 0.5) x 41.66 um from
+the core's lower left corner, each moved to the nearest M9 strap of its
+net. In um from the die's lower left corner, VDD feeds at x = 21.780,
+57.780 and 100.980 and VSS at x = 18.180, 61.380 and 97.380, both at
+y = 21.909, 63.566, 105.223, 146.880, 188.537, 230.194 and 271.851.
+``make power-sources FLOORPLAN=tall`` writes them into
+``signoff/maltese_c2c_tall.power.toml``, which both configurations of the
+derivative include. The grid itself (M9 straps north to south, M8 straps
+across, the rail via stacks and the macro grids) is the base's, laid on
+the new core. The sign-off runs of the derivative measured 2.44% on VDD and
+2.31% on VSS at 980 ps, and 2.50% and 2.37% at 943 ps, against the limit of
+3% per rail, with the worst point at the request store's register files by
+the north edge (run record Tall derivative; estimates, as for the base).
+
+**Bins and views.** The derivative ships in two bins from one database,
+``build/tall/flow/results/6_final.odb`` with its GDS beside it, built by
+``make FLOORPLAN=tall``. It has no 1.10 GHz speed grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 30 22 25
+
+   * - Bin
+     - Period
+     - Configuration
+     - Views name
+     - View folder
+   * - 1.02 GHz
+     - 980 ps
+     - ``signoff/maltese_c2c_tall.toml``
+     - ``maltese_c2c_tall``
+     - ``build/tall/flow/views/``
+   * - 1.06 GHz
+     - 943 ps
+     - ``signoff/maltese_c2c_tall_1g06.toml``
+     - ``maltese_c2c_tall_1g06``
+     - ``build/tall/flow/views_1g06/``
+
+The views hold the same files as the base's (Bins and views), written by
+the same rules: ``make FLOORPLAN=tall views`` and ``make FLOORPLAN=tall
+views-1g06``. The Liberty library names are ``maltese_c2c_tall_SS`` and so
+on, and the cell is ``maltese_c2c``.
+
+**What a top sees change from the base.** The function, ports, port
+budgets, modes, resets, test access and the Interface chapter are the
+base's. These differ:
+
+* Outline, pins, pin layers and power feed, as above. A top made for the
+  base's abstract does not take the derivative's.
+* Timing views. The derivative has its own clock tree, with ``clk_core``
+  entering on the north edge, so its Liberty models, SPEF and SDC are its
+  own, and so are the arrivals under Boundary timing.
+* Scan chains are stitched on the derivative's placement, still 16 chains
+  with chain 15 on ``clk_fabric``; their order and lengths are its own.
+* Spare cells follow the base's rules with the grid turned with the
+  outline (2 columns by 8 rows of tiles): 16 grid clusters of the 20-cell
+  kit and the five focus clusters of the 57-cell kit, 605 cells in all,
+  named as in Spare cells.
+* Cell count, power and IR drop are the derivative's own: 65,455 placed
+  cells, 102.8 mW at 980 ps and 105.5 mW at 943 ps at TT (estimates),
+  setup +85.1 ps and +48.1 ps and hold +5.2 ps at sign-off (README,
+  Targets and results).
 
 Open items
 ----------

@@ -523,6 +523,23 @@ routed base by timing ECO under the rules of the late change, so the netlist
 does not wait on the faster bin. Only the core period differs between the
 bins' constraints; every budget, uncertainty and limit holds for all three.
 
+The clock tree is built by the flow's tree builder from the ``clk_core``
+pin, with a skew target of 20 ps and a slew target of 45 ps
+(``flow/settings/cts.tcl``). The SRAM clock pins are taken off the
+tree while it is built and hung on the nearest leaf net of the ungated
+tree, and the registers behind the mesh and adapter inputs are moved to
+lead the mean arrival at the fast corner by about 10 ps. The worst classes of path in
+release 3.0 run from the tracker's entries and the grant pick's stage
+registers, whose clocks arrive 38 to 63 ps after those of the registers
+and macros that capture them. The tall derivative keeps this plan, with
+its root on the north edge: its tracker registers lie 44 to 49 ps later in
+insertion delay than the reissue queue's and the grant pick's entry
+registers, and 13 to 31 ps later than the byte-enable and write-data
+stores' clock pins, which the flow's extraction at 943 ps reads for its ten
+worst classes (run record Tall derivative). Useful skew on those paths is
+left to the tree builder; no class needed it to meet the derivative's
+targets.
+
 Resets and test
 ---------------
 
@@ -697,6 +714,75 @@ mesh inputs to the packer, and responses and read data run east from the
 unpacker to the egress. Pipeline registers on these buses are placed as a
 cut across the bus.
 
+Tall derivative
+~~~~~~~~~~~~~~~
+
+The tall derivative is the same netlist in the same area turned on end,
+for a die on which the bridge stands between the mesh, to its west, and
+the die-to-die adapter, to its east (``flow/settings/floorplan_tall.tcl``,
+built with ``make FLOORPLAN=tall``). The base's core turned on end would
+be 291.384 um tall, which is 539.6 pairs of 0.54 um rows, so the height is
+rounded to 540 pairs:
+
+   core 116.640 x 291.600 um, die 118.800 x 293.760 um = 34,898.7 um2
+
+   height over width: core 2.50, die 2.47
+
+The synthesized netlist with scan flops counted starts at 48.7% of this
+core. The locked limits hold the die area to 34,800 to 34,950 um2 and the
+die's height to 2.4 to 2.6 times its width, and the outline check
+(``scripts/check_outline.tcl``) states both.
+
+The west edge carries the mesh inputs, then the mesh outputs, north to
+south: 948 pins (502 and 446) over 290.6 um, 0.307 um apart. The east edge
+carries the adapter transmit, then receive, north to south: 1,028 pins
+(514 each) over 290.6 um, 0.283 um apart. Both edges alternate between M4
+and M6, the horizontal layers, so each layer carries a pin about every
+0.6 um, twice the base's spacing per layer on its north edge. The north
+edge carries the base's 131 west-edge pins in the same order, west to east,
+0.89 um apart on M5 and M7, with ``clk_core`` among them, so the clock
+enters from the north. Within each port the bit order is the base's,
+running north to south from bit 0. The south edge carries no pins.
+
+The four write-data RAMs are 133 um wide side by side, wider than the
+core, so they stand as two pairs. Requests and write data run east across
+the north half from the mesh inputs to the packer, and responses and read
+data west across the south half from the unpacker to the egress, so the
+transmit flow's stores stand in the north half. Three arrangements were
+designed and placed, and C was chosen from their placed and globally
+routed timing at 943 ps and their congestion (run record Tall derivative):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Name
+     - Places
+     - Reason
+   * - A
+     - Two RAM pairs stacked at the north edge (tops at 280.8 and 217.8 um),
+       each pair's pin edges facing a shared 21.6 um channel; the request
+       store's two mirrored pairs and the byte-enable store in a row below
+       them; the reverse map in the south half.
+     - The write register and the read multiplexer join all four RAMs in
+       one channel, so no RAM bus crosses a RAM.
+   * - B
+     - A's places, with each pair's pin edges facing outward, the western
+       RAMs to the mesh inputs and the eastern ones to the packer.
+     - Each RAM faces the unit that writes or reads it; the buses to the
+       far RAMs cross a RAM on M6.
+   * - C (chosen)
+     - The request store's pairs and the byte-enable store in a row along
+       the north edge (y 254 um), the RAM pairs below them (y 196 and
+       133 um) facing a shared 21.6 um channel, the reverse map in the
+       south half (y 60 um).
+     - A's shared channel, with the RAMs moved towards the tracker at the
+       middle, and the request store beside the packer's and the mesh
+       inputs' registers in the north band.
+
+Every arrangement keeps a band of standard cells across the full width
+between the RAM pairs and below them.
+
 Power grid
 ----------
 
@@ -769,6 +855,17 @@ more than about 29 um (half the diagonal of one cell of the bump grid) from
 a bump of each net. The sign-off configuration lists the 21 VDD and 21 VSS
 feed points, each at its site's row and on the nearest strap of its net, as
 ``make power-sources`` writes them from the final layout.
+
+On the tall derivative's core of 116.640 x 291.600 um the same rule gives 3
+columns 38.88 um apart and 7 rows 41.66 um apart, again 21 sites for each
+net. VDD feeds at x = 21.780, 57.780 and 100.980 um and VSS at x = 18.180,
+61.380 and 97.380 um from the die's lower left corner, each at y = 21.909,
+63.566, 105.223, 146.880, 188.537, 230.194 and 271.851 um. The feed points
+of each outline stand in a file of their own,
+``signoff/maltese_c2c.power.toml`` for the base and
+``signoff/maltese_c2c_tall.power.toml`` for the derivative, which
+``make power-sources FLOORPLAN=tall`` writes. The grid's straps, pitches
+and via stacks are the base's.
 
 Static IR drop is held to 3% per rail, with 3 mW charged to each SRAM
 macro and the cell power taken from the workload run's activity. The 3%
@@ -1018,6 +1115,16 @@ routed layout's cells. Those figures are release 2.0's. In release 3.0,
 global placement holds 57,210 cells, the same set of 565 is 0.99% of them,
 and it is 0.9% of the 63,490 cells of the routed base.
 
+The tall derivative takes the same rules with the grid of tiles turned
+with the outline, 2 columns by 8 rows in place of the base's 8 by 2, so
+that each tile is about 58 by 36 um rather than 15 by 146 um (Design
+review TD7). No tile of the derivative falls under the 500-cell floor, so
+the rule gives 16 grid clusters of the 20-cell kit and the same five focus
+clusters of the 57-cell kit, 605 cells in all. On the routed layouts the
+farthest cell lies 65.9 um from its nearest cluster in the derivative
+against 92.8 um in the base, and the mean is 20.0 um against 19.7 um
+(``scripts/spare_reach.py`` on each routed DEF).
+
 The mix follows the fixes that this block has needed. Revision 1.1's rounds
 (run record Revision 1.1 rounds) added 1,931 cells: 804 NAND2 and NAND3
 gates (42%), 485 AND2 to AND4 gates (25%), 322 AOI and OAI gates (17%), 197
@@ -1247,6 +1354,12 @@ off.
        implemented for 943 ps and signed off at 980 ps and at 943 ps, and
        the 1.10 GHz speed grade made from it by timing ECO, signed off at
        909 ps (run record Release 3.0).
+   * - 3.1
+     - 4e2bf89
+     - Release 3.0 unchanged (its DEF and GDS files byte-identical), and
+       the tall derivative: the same RTL in an outline turned on end,
+       implemented for 943 ps and signed off at 980 ps and at 943 ps (run
+       record Tall derivative).
 
 Release 1.0 lacks the late RetryAck check. While the entry is not complete
 it takes a RetryAck that follows a response of its issue as for a first
@@ -1307,6 +1420,13 @@ and the 1.10 GHz speed grade is made from it by one timing ECO round. The
 outline, pins, pin order, macro placement and power grid are release
 2.0's, and the 565 spare cells are placed again by the same rules. The
 sign-off figures of the three bins are in the run record Release 3.0.
+
+Release 3.1 adds the tall derivative (`Floorplan`_, Tall derivative). The
+RTL, the constraints and every limit are release 3.0's; the outline, pin
+plan, macro arrangement, bump sites, spare grid and clock entry are the
+derivative's own and stand in a settings file of their own, beside the
+base's, which the same scripts read. Release 3.0's base and speed grade
+build unchanged from the same commit.
 
 
 Verification

@@ -360,6 +360,60 @@ after synthesis).
      - not run
      - 0
      - 9,854 (cells only)
+   * - `tall_derivative`_, arrangement A (build/tall_A)
+     - RAM pairs at the north edge, shared pin channel
+     - 5_1_grt
+     - +12.7
+     - 0
+     - -50.9
+     - 52
+     - not run
+     - 17,728
+   * - `tall_derivative`_, arrangement B (build/tall_B)
+     - A's places, RAM pin edges facing outward
+     - 5_1_grt
+     - +17.0
+     - 0
+     - -50.0
+     - 10
+     - not run
+     - 17,669
+   * - `tall_derivative`_, arrangement C (build/tall_C, chosen)
+     - register files at the north edge, RAM pairs below facing a shared channel
+     - 5_1_grt
+     - +24.1
+     - 0
+     - -40.4
+     - 10
+     - not run
+     - 17,885
+   * - `tall_derivative`_, C routed (00ba0aa)
+     - the derivative's flow at 943 ps
+     - 6_final
+     - +34.2 at 943 ps, +0.2 at 909 ps
+     - 0
+     - +8.5
+     - 10
+     - 0
+     - 18,104
+   * - `tall_derivative`_, clean checkout (7fae646), ``--record``
+     - both configurations of the derivative; every check passed but rtl
+     - 6_final
+     - +85.1, +48.1 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - not run
+     - 0
+     - 10,015 (cells only)
+   * - `tall_derivative`_, release run (4e2bf89), ``--release``
+     - all five configurations from a fresh clean checkout, SIGNOFF PASS on each
+     - 6_final, eco_final
+     - +75.4, +38.4, +85.1, +48.1, +33.7 (sign-off)
+     - 0
+     - +4.1, +5.2 (sign-off)
+     - not run
+     - 0
+     - 9,854 and 10,015 (cells only)
 
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
@@ -375,3 +429,4 @@ after synthesis).
 .. _signoff_release_2_0: signoff_release_2_0.rst
 .. _revision_2_1: revision_2_1.rst
 .. _release_3_0: release_3_0.rst
+.. _tall_derivative: tall_derivative.rst
