@@ -16,7 +16,7 @@ module c2c_line_release (
   output wire [23:0]  ldat_macro_address,
   input  wire         ldat_ready,
 
-  output reg  [127:0] sent_line
+  output reg  [127:0] fetched_line
 );
 
   reg  [255:0] group_request;
@@ -86,7 +86,7 @@ module c2c_line_release (
     group_upper = 4'd0;
     pick_half = 6'd0;
     pick_upper = 1'b0;
-    sent_line = 128'd0;
+    fetched_line = 128'd0;
     for (m = 0; m < 4; m = m + 1) begin
       for (a = 0; a < 64; a = a + 1) begin
         group_upper[m] = group_upper[m] | (upper_owner[2*a+m/2] & group_grant[64*m+a]);
@@ -94,7 +94,7 @@ module c2c_line_release (
       pick_half = pick_half | (group_index[6*m +: 6] & {6{macro_grant[m]}});
       pick_upper = pick_upper | (group_upper[m] & macro_grant[m]);
       for (a = 0; a < 64; a = a + 1) begin
-        sent_line[2*a+m/2] = sent_line[2*a+m/2] | (fire & macro_grant[m] & group_grant[64*m+a]);
+        fetched_line[2*a+m/2] = fetched_line[2*a+m/2] | (fire & macro_grant[m] & group_grant[64*m+a]);
       end
     end
   end
@@ -108,7 +108,7 @@ module c2c_line_release (
   // macro is enabled only when its group wins.
   assign ldat_macro_address = group_index;
 
-  // advance the pointers on a sent beat
+  // advance the pointers on a fetched beat
   always @(posedge clk) begin
     if (reset) begin
       group_last <= {24{1'b1}};

@@ -3,6 +3,7 @@
 module c2c_mesh_link (
   input  wire clk,
   input  wire reset,
+  input  wire reset_start,
   input  wire port_reset,
   input  wire mesh_rxlinkactivereq,
   input  wire mesh_txlinkactiveack,
@@ -29,24 +30,20 @@ module c2c_mesh_link (
   reg [1:0] rx_state;
   reg [1:0] tx_state;
 
-  // Register the mesh's handshake inputs. Reset them high, so that the value
-  // held through the reset never reads as a stopped mesh.
+  // Register the mesh's handshake inputs at every edge, the reset included.
   always @(posedge clk) begin
-    if (reset) begin
-      rx_request <= 1'b1;
-      tx_acknowledge <= 1'b1;
-    end
-    else begin
-      rx_request <= mesh_rxlinkactivereq;
-      tx_acknowledge <= mesh_txlinkactiveack;
-    end
+    rx_request <= mesh_rxlinkactivereq;
+    tx_acknowledge <= mesh_txlinkactiveack;
   end
 
-  // Hold both directions in STOP until the mesh has been seen stopped, since
-  // the mesh may still show the handshake of the link before the reset.
+  // Hold both directions in STOP until the mesh has been seen stopped after
+  // the reset began, since the mesh may still show the handshake of the link
+  // before the reset. The first edge of a reset drops what was seen before it
+  // and keeps that edge's sample, and a low pair at any later edge counts, so
+  // a mesh that raises its request as soon as it leaves its reset is seen.
   always @(posedge clk) begin
-    if (reset) begin
-      mesh_stopped <= 1'b0;
+    if (reset_start) begin
+      mesh_stopped <= !rx_request && !tx_acknowledge;
     end
     else if (!rx_request && !tx_acknowledge) begin
       mesh_stopped <= 1'b1;

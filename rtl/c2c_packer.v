@@ -33,7 +33,12 @@ module c2c_packer #(
   input  wire [255:0] data_read_payload,
   input  wire [31:0]  data_read_be,
   input  wire [7:0]   data_read_tag,
-  input  wire         data_read_beat
+  input  wire         data_read_beat,
+
+  // write beats taken by the adapter
+  output wire         data_sent,
+  output wire [7:0]   data_sent_tag,
+  output wire         data_sent_beat
 );
 
   // ---------------------------------------------------------------- inputs
@@ -199,7 +204,8 @@ module c2c_packer #(
     end
   end
 
-  // The adapter's ready drives only the enables of these two registers.
+  // The adapter's ready drives only the enables of these two registers and
+  // the tracker's sent flags.
   assign transmit_load = d2d_tx_ready | ~transmit_valid;
 
   c2c_clock_gate u_transmit_gate (
@@ -253,6 +259,11 @@ module c2c_packer #(
   end
 
   assign d2d_tx_valid = transmit_valid & ~port_reset;
+
+  // A write beat counts as sent only once the adapter has taken its chunk.
+  assign data_sent = d2d_tx_valid & d2d_tx_ready & transmit_data_valid;
+  assign data_sent_tag = transmit_data[295:288];
+  assign data_sent_beat = transmit_data[296];
 
   // request slot, then data slot with the NonCopyBackWrData opcode
   assign d2d_tx_data[112:0] = transmit_request;

@@ -7,6 +7,7 @@ module c2c_reset_sync #(
   input  wire                                        reset_n_in,
   input  wire                                        test_mode,
   output wire                                        reset,
+  output wire                                        reset_start,
   output wire [(PORT_COPIES > 0 ? PORT_COPIES : 1)-1:0] port_reset
 );
 
@@ -42,6 +43,10 @@ module c2c_reset_sync #(
 
   // bypass in test mode
   assign reset = test_mode ? ~reset_n_in : stage4;
+
+  // Flag the first edge of each reset, one edge ahead of the reset itself,
+  // so that a sample taken at the first edge after a short pulse still counts.
+  assign reset_start = stage3 & ~stage4;
 
   // Build one more copy of the last stage for each group of gated ports, so
   // that the gating waits neither on the domain's reset tree nor on a net

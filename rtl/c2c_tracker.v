@@ -49,6 +49,10 @@ module c2c_tracker #(
   output wire [23:0] ldat_macro_address,
   input  wire        ldat_ready,
 
+  input  wire        data_sent,
+  input  wire [7:0]  data_sent_tag,
+  input  wire        data_sent_beat,
+
   output wire [8:0]  tags_in_use,
   output reg         retry_ack_event,
   output reg         reissue_event,
@@ -86,6 +90,7 @@ module c2c_tracker #(
   wire [TRACKER_ENTRIES-1:0] rdat_hit;
   wire [TRACKER_ENTRIES-1:0] wbeat_hit;
   wire [TRACKER_ENTRIES-1:0] reissue_hit;
+  wire [TRACKER_ENTRIES-1:0] sent_hit;
 
   wire          line_found;
   wire [7:0]    line_candidate;
@@ -124,7 +129,7 @@ module c2c_tracker #(
   reg  [127:0]  pending_first;
   reg  [127:0]  pending_second;
   reg  [127:0]  upper_owner;
-  wire [127:0]  sent_line;
+  wire [127:0]  fetched_line;
 
   wire          enqueue_valid;
   wire [7:0]    enqueue_tag;
@@ -198,6 +203,13 @@ module c2c_tracker #(
     .hit(reissue_hit)
   );
 
+  c2c_tag_decode #(
+    .WIDTH(TRACKER_ENTRIES)
+  ) u_sent_decode (
+    .tag(data_sent_tag),
+    .hit(sent_hit)
+  );
+
   // classify the received response
   assign rsp_ordered = ordered[rsp_tag];
   assign rsp_is_retry = rsp_valid & (rsp_opcode == RETRY_ACK);
@@ -254,6 +266,7 @@ module c2c_tracker #(
       reg       done_r;
       reg       released_r;
       reg [1:0] arrived_r;
+      reg [1:0] fetched_r;
       reg [1:0] sent_r;
       wire      read;
       wire      complete;
@@ -313,6 +326,7 @@ module c2c_tracker #(
           done_r <= 1'b0;
           released_r <= 1'b0;
           arrived_r <= 2'b00;
+          fetched_r <= 2'b00;
           sent_r <= 2'b00;
         end else begin
           if (retry_here) begin
@@ -333,10 +347,19 @@ module c2c_tracker #(
           if (second_here) begin
             arrived_r[1] <= 1'b1;
           end
-          if (sent_line[n%128] & ready & ~ldat_beat) begin
+          if (fetched_line[n%128] & ready & ~ldat_beat) begin
+            fetched_r[0] <= 1'b1;
+          end
+          if (fetched_line[n%128] & ready & ldat_beat) begin
+            fetched_r[1] <= 1'b1;
+          end
+
+          // A beat read from the store still waits in the packer, and the
+          // tag must not be offered while it does.
+          if (data_sent & sent_hit[n] & ~data_sent_beat) begin
             sent_r[0] <= 1'b1;
           end
-          if (sent_line[n%128] & ready & ldat_beat) begin
+          if (data_sent & sent_hit[n] & data_sent_beat) begin
             sent_r[1] <= 1'b1;
           end
         end
@@ -354,8 +377,8 @@ module c2c_tracker #(
       assign read_open_second[n] = open & read & expect_r[1] & ~arrived_r[1];
       assign write_open_first[n] = valid_r & write_r & expect_r[0] & ~arrived_r[0];
       assign write_open_second[n] = valid_r & write_r & expect_r[1] & ~arrived_r[1];
-      assign send_first[n] = ready & expect_r[0] & ~sent_r[0];
-      assign send_second[n] = ready & expect_r[1] & ~sent_r[1];
+      assign send_first[n] = ready & expect_r[0] & ~fetched_r[0];
+      assign send_second[n] = ready & expect_r[1] & ~fetched_r[1];
     end
 
     // tie off tags above the entry count
@@ -398,7 +421,7 @@ module c2c_tracker #(
     .ldat_tag(ldat_tag),
     .ldat_macro_address(ldat_macro_address),
     .ldat_ready(ldat_ready),
-    .sent_line(sent_line)
+    .fetched_line(fetched_line)
   );
 
   // pick grants and bank credits

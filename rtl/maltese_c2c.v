@@ -71,6 +71,7 @@ module maltese_c2c #(
   // ---------------------------------------------------------------- resets
 
   wire core_reset;
+  wire core_reset_start;
   wire [4:0] core_port_reset;
   wire fabric_reset;
 
@@ -78,21 +79,23 @@ module maltese_c2c #(
   c2c_reset_sync #(
     .PORT_COPIES (5)
   ) u_core_reset_sync (
-    .clk        (clk_core),
-    .reset_n_in (rst_core_n),
-    .test_mode  (test_mode),
-    .reset      (core_reset),
-    .port_reset (core_port_reset)
+    .clk         (clk_core),
+    .reset_n_in  (rst_core_n),
+    .test_mode   (test_mode),
+    .reset       (core_reset),
+    .reset_start (core_reset_start),
+    .port_reset  (core_port_reset)
   );
 
   c2c_reset_sync #(
     .PORT_COPIES (0)
   ) u_fabric_reset_sync (
-    .clk        (clk_fabric),
-    .reset_n_in (rst_fabric_n),
-    .test_mode  (test_mode),
-    .reset      (fabric_reset),
-    .port_reset ()
+    .clk         (clk_fabric),
+    .reset_n_in  (rst_fabric_n),
+    .test_mode   (test_mode),
+    .reset       (fabric_reset),
+    .reset_start (),
+    .port_reset  ()
   );
 
   // ---------------------------------------------------------------- nets
@@ -186,6 +189,9 @@ module maltese_c2c #(
   wire         link_read_valid;
   wire [7:0]   link_read_tag;
   wire         link_read_beat;
+  wire         data_sent;
+  wire [7:0]   data_sent_tag;
+  wire         data_sent_beat;
   wire [255:0] link_read_data;
   wire [31:0]  link_read_be;
 
@@ -204,6 +210,7 @@ module maltese_c2c #(
   c2c_mesh_link u_mesh_link (
     .clk                  (clk_core),
     .reset                (core_reset),
+    .reset_start          (core_reset_start),
     .port_reset           (core_port_reset[0]),
     .mesh_rxlinkactivereq (mesh_rxlinkactivereq),
     .mesh_txlinkactiveack (mesh_txlinkactiveack),
@@ -337,6 +344,9 @@ module maltese_c2c #(
     .ldat_tag          (ldat_tag),
     .ldat_macro_address (ldat_macro_address),
     .ldat_ready        (ldat_ready),
+    .data_sent         (data_sent),
+    .data_sent_tag     (data_sent_tag),
+    .data_sent_beat    (data_sent_beat),
     .tags_in_use       (tags_in_use),
     .retry_ack_event   (retry_ack_event),
     .reissue_event     (reissue_event),
@@ -464,7 +474,10 @@ module maltese_c2c #(
     .data_read_payload  (link_read_data),
     .data_read_be       (link_read_be),
     .data_read_tag      (link_read_tag),
-    .data_read_beat     (link_read_beat)
+    .data_read_beat     (link_read_beat),
+    .data_sent          (data_sent),
+    .data_sent_tag      (data_sent_tag),
+    .data_sent_beat     (data_sent_beat)
   );
 
   c2c_unpacker #(
