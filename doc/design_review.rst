@@ -158,8 +158,10 @@ derivative holds the figures.
      - Integration requirement that the mesh's side of this link, credits
        included, is reset whenever ``rst_core_n`` is asserted. The bridge
        holds each direction in STOP until ``mesh_rxlinkactivereq`` and
-       ``mesh_txlinkactiveack`` have been seen low, then runs the
-       activation handshake.
+       ``mesh_txlinkactiveack`` have been seen low together at an edge
+       after ``rst_core_n`` falls, the reset included, then runs the
+       activation handshake, also for a mesh that raises its request at
+       the first edge after ``rst_core_n`` rises.
      - ``core_reset``
    * - R4
      - After a core reset the far side still waits for write beats that the
@@ -290,14 +292,11 @@ derivative holds the figures.
        served it at the first two ``clk_core`` edges after ``rst_core_n``
        fell, and Ordering and races gave ERROR.
      - minor
-     - Fixed in the text for both releases, to what the register block's
-       RTL does. The acknowledge of such an access rises after the fall and
-       crosses into ``clk_fabric`` through a two-flop synchronizer like the
-       pin's, and the access state machine tests the core's reset ahead of
-       the acknowledge, so the access ends with ERROR. A ``rst_core_n``
-       pulse shorter than a ``clk_fabric`` cycle can escape the pin's
-       synchronizer, and the access can then end either way, which the
-       chapter now states.
+     - Fixed in the text for both releases. An access that the core serves
+       at the first two ``clk_core`` edges after ``rst_core_n`` falls ends
+       OKAY or with ERROR, because the constraints set no order between the
+       fall's path and the acknowledge's path into ``clk_fabric``, and its
+       effect is lost in the reset. The chapter states both outcomes.
      - none, a text correction
    * - R10
      - The review of revision 2.1's patch worked FR1 and FR2 through it by

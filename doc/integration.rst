@@ -124,10 +124,13 @@ under Integration requirements.
 
 * The mesh's side of this link, credits included, must be reset whenever
   ``rst_core_n`` is asserted. The bridge's link layer starts in STOP after a
-  core reset and holds both directions there until it sees
-  ``mesh_rxlinkactivereq`` and ``mesh_txlinkactiveack`` low together, so a
-  mesh that kept its old credits would leave the link down rather than
-  overrun the bridge.
+  core reset and holds both directions there until it has seen
+  ``mesh_rxlinkactivereq`` and ``mesh_txlinkactiveack`` low together at an
+  edge after ``rst_core_n`` fell, during the reset or after it, and the link
+  reset marker has returned. It then raises ``mesh_txlinkactivereq`` and
+  acknowledges the mesh's request, also one that the mesh raised at the
+  first edge after ``rst_core_n`` rose. A mesh that kept its old credits
+  would leave the link down rather than overrun the bridge.
 * The mesh must send every write beat that it owes before it lowers
   ``mesh_rxlinkactivereq``, or activate the link again to send them. The
   bridge hands out no DAT credit while the inbound direction deactivates,

@@ -505,10 +505,13 @@ takes no queue entry and draws no response.
 After a core reset both directions start in STOP and the bridge holds them
 there until all of these have happened: the far side has returned the link
 reset marker (`Link reset marker`_), and ``mesh_rxlinkactivereq`` and
-``mesh_txlinkactiveack`` have been seen low together at one edge. The bridge
+``mesh_txlinkactiveack`` have been seen low together at one ``clk_core``
+edge after ``rst_core_n`` falls, during the reset or after it. The bridge
 then raises ``mesh_txlinkactivereq`` and acknowledges
-``mesh_rxlinkactivereq`` when it rises. The hold keeps the bridge from
-meeting a mesh that still runs on credits from before the reset.
+``mesh_rxlinkactivereq`` when it rises. The mesh may raise
+``mesh_rxlinkactivereq`` at any edge after ``rst_core_n`` rises. The hold
+keeps the bridge from meeting a mesh that still runs on credits from before
+the reset.
 
 STATUS bit 1 shows the inbound direction in RUN and STATUS bit 2 the
 outbound direction in RUN.
@@ -1057,7 +1060,8 @@ before any other response of its issue, as given below the table.
 
 A mesh write beat whose TxnID does not name a write that still awaits a beat
 with that DataID is also a protocol error, dropped and counted. A marker in
-the response slot while the link is up is dropped and counted too. A
+the response slot while the link is up is dropped and counted too, and a
+beat in the data slot of the same chunk is handled as usual. A
 DBIDResp, Comp, CompData or ReadReceipt for an entry that waits on a credit
 is a protocol error as well. When a RetryAck to a reissue is dropped, the
 entry stays as it was and waits for its completion.
@@ -1130,7 +1134,9 @@ Transactions
 ------------
 
 A request is taken from the REQ queue only when a tag is free and, if it
-needs one, a line is free (`Opcodes`_). Requests leave the queue in the
+needs one, a line is free (`Opcodes`_). There are 128 lines. A request that
+needs a line waits while a line is free only while 128 or more tags are in
+use. Requests leave the queue in the
 order they arrived. A request at the head that waits for a tag or a line
 holds back every request behind it, and the queue keeps the credits of its
 waiting entries, so the mesh sees the back-pressure as withheld REQ
@@ -1152,7 +1158,8 @@ Write without Order
 5. Once the far side's DBIDResp or CompDBIDResp has arrived and every beat
    is in, the beats are sent on the link in the data slot.
 6. Tag and line are freed once the completion has been forwarded and every
-   beat has been sent.
+   beat has been sent, that is, taken by the adapter. No later request on
+   tag T leaves on the link before or beside the last beat.
 
 Write with Order
 ~~~~~~~~~~~~~~~~
@@ -1219,8 +1226,9 @@ Banked grant
 A PCrdGrant that finds no entry waiting on its type is banked in a counter
 for that type (one counter for each of the 16 types). A later RetryAck of
 that type that fits its entry takes a banked credit at once, and its entry
-is reissued as if the grant had come after it. This covers a grant that
-overtakes its RetryAck on the far die.
+is reissued as if the grant had come after it. A RetryAck that takes a
+banked credit leaves its type's last winner unchanged. This covers a grant
+that overtakes its RetryAck on the far die.
 
 Link reset marker
 ~~~~~~~~~~~~~~~~~
@@ -1244,8 +1252,10 @@ Latency and throughput
 ----------------------
 
 Edges are counted from the edge at which the received chunk is taken
-(valid and ready high), which is edge 1, with the adapter taking transmit
-chunks and the mesh holding credits.
+(valid and ready high), which is edge 1. Both bounds hold while the
+adapter takes every transmit chunk and, for a flit to the mesh, the bridge
+holds a credit of its channel, once whatever an earlier stall left waiting
+has gone.
 
 .. list-table::
    :header-rows: 1
@@ -1271,7 +1281,7 @@ moves one 64-byte chunk each way. The throughput figure is
 where each rate is counted per cycle over the measured window: Rreq the
 requests taken from the mesh, Rwr the write beats taken from the mesh, Rtx
 the data beats sent to the adapter and Rrx the data beats received from the
-adapter. The workload is half reads and half full-line writes, with one
+adapter. The workload alternates reads and full-line writes, with one
 request and one write beat offered per cycle and the write beats of two
 requesters interleaved. The link's peak is 67.8 GB/s and the bar is 64.4
 GB/s (95%).
@@ -1357,8 +1367,9 @@ Resets
 
 Each reset input passes a synchronizer in its own domain. The domain enters
 reset on the second edge of its clock after the reset input falls, and
-leaves it on the fourth edge after the input rises, so the first edge at
-which a port can transfer again is the fifth. An input that changes within
+leaves it on the fourth edge after the input rises. ``d2d_rx_ready`` and
+``d2d_tx_valid`` rise at the fifth ``clk_core`` edge at the earliest, so the
+first chunk moves at the sixth. An input that changes within
 the synchronizer's setup window of an edge may take one edge more. A reset
 pulse of any width is caught, also between edges or with the clock stopped,
 and then takes effect once the clock runs. From the edge at which the core
@@ -1393,8 +1404,8 @@ running.
      - The first chunk offered carries the link reset marker.
    * - ``d2d_rx_ready``
      - 0
-     - 1. Chunks are taken and dropped until the far side returns the
-       marker.
+     - 1 from the fifth ``clk_core`` edge after ``rst_core_n`` rises.
+       Chunks are taken and dropped until the far side returns the marker.
    * - ``mesh_rxreq_lcrdv``
      - 0
      - 0 until the inbound link is in RUN and ENABLE is set.
@@ -1407,10 +1418,12 @@ running.
    * - ``mesh_rxlinkactiveack``, ``mesh_txlinkactivereq``
      - 0
      - STOP until the marker has returned and both mesh activation inputs
-       have been seen low, then the activation handshake.
+       have been seen low together since ``rst_core_n`` fell, then the
+       activation handshake.
    * - ``ahb_*``
      - An access gets the two-cycle ERROR response, also one that was
-       already waiting for the core when the reset started.
+       already waiting for the core when the reset started, unless the core
+       serves it at the first two ``clk_core`` edges.
      - ERROR until the fabric sees the core out of reset, then normal
        accesses, with the registers at their reset values.
 
@@ -1420,25 +1433,14 @@ The fabric sees the core's reset state through two-flop synchronizers on
 ``clk_core`` is stopped. An access whose address phase is taken at the fourth
 ``clk_fabric`` edge after ``rst_core_n`` falls, or later while the reset
 lasts, gets ERROR. An access that is already waiting when the reset starts
-gets ERROR, also when the core serves it at the first two ``clk_core`` edges
-after ``rst_core_n`` falls, unless the pulse on ``rst_core_n`` is shorter
-than one ``clk_fabric`` cycle (see below). The acknowledge of such an access
-rises only after the fall, and it crosses into ``clk_fabric`` through a
-synchronizer as deep as the pin's, so the fabric sees the reset at the same
-edge as the acknowledge or earlier, and the reset wins when both arrive
-together. An access that the core served before ``rst_core_n`` fell ends
-OKAY if its acknowledge reaches the fabric first, and with ERROR if both
-arrive at the same edge. With ``clk_core`` stopped, an access during the
-reset also ends with ERROR, from about the third ``clk_fabric`` edge after
-``rst_core_n`` falls.
-
-A pulse on ``rst_core_n`` shorter than one ``clk_fabric`` cycle can fall
-between two ``clk_fabric`` edges, so that the pin's synchronizer never sees
-it. The fabric then learns of the reset only from the core's reset notice,
-which rises after any acknowledge of the first two edges. A waiting access
-that the core served at those edges then ends OKAY if the fabric catches
-the acknowledge and with ERROR if it does not, and the testbench must accept
-either.
+gets ERROR if the core has not served it by the second ``clk_core`` edge
+after ``rst_core_n`` falls. An access that the core serves at the first two
+``clk_core`` edges after ``rst_core_n`` falls ends OKAY or with ERROR, and
+its effect is lost in the reset. An access that the core served before
+``rst_core_n`` fell ends OKAY if its acknowledge reaches the fabric first,
+and with ERROR if both arrive at the same edge. With ``clk_core`` stopped,
+an access during the reset also ends with ERROR, from about the third
+``clk_fabric`` edge after ``rst_core_n`` falls.
 
 An access whose address phase is taken at the first ``clk_fabric`` edge
 after ``rst_core_n`` rises always gets ERROR, because the core leaves reset
@@ -1578,9 +1580,9 @@ testbench must accept either.
    * - A counter event and a write that clears the counter in one cycle
      - The clear wins. The event is not counted.
    * - An AHB access during a core reset, or waiting when it starts
-     - ERROR. After a ``rst_core_n`` pulse shorter than one ``clk_fabric``
-       cycle, a waiting access that the core served at the first two
-       ``clk_core`` edges can end OKAY or with ERROR (`Core reset alone`_).
+     - ERROR. A waiting access that the core serves at the first two
+       ``clk_core`` edges after ``rst_core_n`` falls ends OKAY or with
+       ERROR, and its effect is lost in the reset (`Core reset alone`_).
    * - An AHB access in the first ``clk_fabric`` cycle after
        ``rst_core_n`` rises
      - ERROR, because the fabric still sees the core in reset.

@@ -240,7 +240,9 @@ An entry completes as follows:
      - Completes when
    * - write
      - Its completion has been forwarded and every beat has been sent on
-       the link.
+       the link. A beat counts as sent at the edge at which the adapter
+       takes the chunk that carries it, not when it is read from the
+       write-data store.
    * - dataless
      - Its Comp has been forwarded.
    * - read
@@ -315,7 +317,9 @@ CompDBIDResp has arrived and every expected beat is in. Each of the four
 write-data macros has its own round-robin pick over its 64 lines. A second
 round-robin pick then chooses among the macros that are not being written
 in this cycle. Each macro is read at the line of its own pick, so only the
-final choice waits for the write.
+final choice waits for the write. A picked beat waits in the packer's data
+queue, skid or transmit register until the adapter takes its chunk, and
+only then counts as sent (`Allocation`_).
 
 The STATUS count of tags in use is a pipelined population count, two
 cycles behind the entries.
@@ -504,7 +508,9 @@ where the request, the acknowledge and the core's reset state cross through
 the handshake for at least two cycles of the receiving clock before they are
 used. The raw ``rst_core_n`` is synchronized into ``clk_fabric`` as well, so
 that an access ends with ERROR during a core reset even with ``clk_core``
-stopped. The constraints treat the two clocks as asynchronous groups.
+stopped. The functional constraints declare no clock groups. They bound
+every path between ``clk_core`` and ``clk_fabric`` to one core period and
+check no hold on them.
 
 Clock gates are integrated clock-gate cells (``ICGx1``) behind
 ``c2c_clock_gate``, 172 in all. There is one for each wide pipeline
@@ -1087,7 +1093,7 @@ Throughput
 ~~~~~~~~~~
 
 The link's peak is 64 bytes x 1.06 GHz = 67.8 GB/s. At the sustained
-workload (half reads and half full-line writes, one request and one beat
+workload (reads and full-line writes alternating, one request and one beat
 offered per cycle) every channel runs at one transfer per cycle. This
 includes the reverse-map lookup, which serves one read beat per cycle, and
 TXRSP, which carries one local DBIDResp and one forwarded Comp per write, so
@@ -1450,7 +1456,7 @@ together take under 40 s in Verilator.
    * - Run
      - Covers
    * - ``workload``
-     - Sustained workload: half reads, half full-line writes, one request
+     - Sustained workload: reads and full-line writes alternating, one request
        and one write beat offered per cycle, write beats of two requesters
        interleaved. Prints ``FIGURE link_gbps G`` and gives the activity for
        power.
