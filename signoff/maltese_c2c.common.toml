@@ -181,30 +181,28 @@ min = 64.45
 registers = ["u_fabric_reset_sync.stage4", "u_mesh_egress.dat_credit_in", "u_mesh_egress.dat_sent",
   "u_mesh_egress.rsp_credit_in", "u_mesh_egress.rsp_sent",
   "u_mesh_egress.u_data_queue.g_entry*.value", "u_mesh_egress.u_own_queue.g_entry*.value",
-  "u_mesh_egress.u_response_queue.g_entry*.value", "u_mesh_ingress.dat_credit",
-  "u_mesh_ingress.dat_pin_valid", "u_mesh_ingress.head_class", "u_mesh_ingress.pin_link_active",
-  "u_mesh_ingress.req_credit", "u_mesh_ingress.req_pin_valid", "u_mesh_ingress.request_flit",
-  "u_mesh_ingress.request_tag", "u_mesh_ingress.request_valid",
+  "u_mesh_egress.u_response_queue.g_entry*.value", "u_mesh_ingress.credits_home",
+  "u_mesh_ingress.dat_credit", "u_mesh_ingress.dat_pin_valid", "u_mesh_ingress.head_class",
+  "u_mesh_ingress.pin_link_active", "u_mesh_ingress.req_credit", "u_mesh_ingress.req_pin_valid",
+  "u_mesh_ingress.request_flit", "u_mesh_ingress.request_tag", "u_mesh_ingress.request_valid",
   "u_mesh_ingress.u_request_queue.g_entry*.value", "u_mesh_link.mesh_stopped",
   "u_packer.issue_valid", "u_packer.skid_data_valid", "u_packer.skid_request",
   "u_packer.skid_request_valid", "u_packer.u_data_queue.g_entry*.value",
   "u_packer.u_issue_queue.g_entry*.value", "u_packer.u_reissue_queue.g_entry*.value",
-  "u_register_block.core_armed", "u_register_block.fabric_state",
-  "u_register_block.u_pin_sync.stage2", "u_request_store.bank_selected",
-  "u_response_table.forward_valid", "u_response_table.forward_word", "u_reverse_map.remap_valid",
-  "u_tracker.entry*.expect_r", "u_tracker.entry*.ordered_r", "u_tracker.entry*.sent_r",
-  "u_tracker.entry*.write_r", "u_tracker.retry_ack_event", "u_tracker.u_grant_pick.entry*.match_r",
-  "u_tracker.u_grant_pick.stage_grant", "u_tracker.u_grant_pick.stage_last",
+  "u_register_block.core_armed", "u_register_block.u_pin_sync.stage2",
+  "u_request_store.bank_selected", "u_response_table.forward_word", "u_reverse_map.remap_valid",
+  "u_tracker.entry*.dataless_r", "u_tracker.entry*.expect_r", "u_tracker.entry*.fetched_r",
+  "u_tracker.entry*.ordered_r", "u_tracker.entry*.write_r", "u_tracker.u_grant_pick.bank_count",
+  "u_tracker.u_grant_pick.entry*.match_r", "u_tracker.u_grant_pick.stage_last",
   "u_tracker.u_grant_pick.stage_tag", "u_tracker.u_grant_pick.stage_type",
-  "u_tracker.u_line_release.group_last", "u_tracker.u_reissue_queue.entry*.pending_r",
-  "u_tracker.u_reissue_queue.reissue_tag", "u_tracker.u_tag_alloc.line_hit",
-  "u_tracker.u_tag_alloc.plain_hit", "u_tracker.u_tags_in_use.group_count",
-  "u_unpacker.dat_pin_valid", "u_unpacker.data_dataid", "u_unpacker.data_payload",
-  "u_unpacker.data_resp", "u_unpacker.data_resperr", "u_unpacker.data_tag",
-  "u_unpacker.rsp_pin_valid", "u_write_data_store.be_write_beat",
-  "u_write_data_store.be_write_data", "u_write_data_store.be_write_enable",
-  "u_write_data_store.be_write_line", "u_write_data_store.read_select",
-  "u_write_data_store.write_data"]
+  "u_tracker.u_reissue_queue.entry*.pending_r", "u_tracker.u_reissue_queue.pending_last",
+  "u_tracker.u_reissue_queue.reissue_pcrdtype", "u_tracker.u_reissue_queue.reissue_tag",
+  "u_tracker.u_tag_alloc.line_hit", "u_tracker.u_tag_alloc.plain_hit",
+  "u_tracker.u_tags_in_use.group_count", "u_unpacker.data_dataid", "u_unpacker.data_payload",
+  "u_unpacker.data_resp", "u_unpacker.data_resperr", "u_unpacker.data_tag", "u_unpacker.link_up",
+  "u_unpacker.marker_pin", "u_write_data_store.be_write_beat", "u_write_data_store.be_write_data",
+  "u_write_data_store.be_write_enable", "u_write_data_store.be_write_line",
+  "u_write_data_store.read_select", "u_write_data_store.write_data"]
 reason = "synthesis stores the complement of these registers, or of some of their bits, in QN-only flops to save the inverter behind QN; the registers keep their names, and the project's equivalence check proves the placed netlist equal to the RTL"
 
 # The rtl check pairs none of the FIFO pointers and counts and the reservation counts below in
