@@ -12,7 +12,9 @@ Running the models
 
 The models need the Rumur model checker (Debian package ``rumur``). Rumur
 writes a C verifier, which is compiled with ``-O2 -mcx16`` and run with two
-threads. Every generated file goes to ``build/model/``.
+threads. The verifier keeps its states unpacked, which takes less time and
+more memory (about 300 MB for the message model). Every generated file goes
+to ``build/model/``.
 
 .. code-block:: sh
 
@@ -36,16 +38,26 @@ retry each first issue, may send a PCrdGrant before the RetryAck that it
 belongs to, and sends the responses of an accepted request in any order
 that CHI allows (ReadReceipt before or after the CompData beats). A core
 reset may hit the bridge at any time while the link is up. It discards the
-bridge's tags, lines and banked credits and the requesters' transactions,
-and the bridge then sends the link reset marker and drops every received
-chunk until the far side returns it.
+bridge's tags, lines, banked credits and packer queue and the requesters'
+transactions, and the bridge then sends the link reset marker and drops
+every received chunk until the far side returns it.
+
+A released write beat is read from the write-data store into the packer's
+data queue, which holds two beats in the model, and is sent when the
+adapter takes the chunk that carries it. Requests go onto the link
+directly, because the request slot of a chunk is filled apart from its
+data slot, so a first issue can leave ahead of a beat that is still
+queued. The bridge frees a write's tag once the Comp has been forwarded
+and every beat has been sent in this sense. Reading a beat from the store
+does not count.
 
 Any message that arrives in a state that does not expect it ends the run
 with an error. The model checks:
 
 - ownership: a transaction never holds two tags that still expect a
-  response, a line never has two owners, and the far side never receives a
-  new request on a tag that it still holds;
+  response, a line never has two owners, the far side never receives a
+  new request on a tag that it still holds, and a tag is never free while
+  a beat of its write waits in the packer;
 - data: every forwarded response belongs to the transaction that owns the
   tag, and nothing from before a core reset is forwarded;
 - order: an ordered request never reaches the far endpoint ahead of an
@@ -126,10 +138,10 @@ these later checks have not been seen to fail on them.
 Results
 -------
 
-Both models pass. The figures below were measured with ``make model`` at
-commit b43a67c, the two models side by side on two threads each; the whole
-target took 2 minutes 39 seconds with compiling. Run one after the other,
-as ``make -C model`` does, they take about 5 minutes.
+Both models pass. The figures below were measured with ``make model`` on the
+models of release 4.0, the two models side by side on two threads each. The
+whole target took 3 minutes 45 seconds with compiling. Run one after the
+other, as ``make -C model`` does, they take 5 minutes 42 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -139,18 +151,18 @@ as ``make -C model`` does, they take about 5 minutes.
      - rules fired
      - run time
    * - messages
-     - 2,267,409
-     - 8,389,284
-     - 141 s
+     - 2,928,673
+     - 11,247,292
+     - 205 s
    * - tracker_pipeline
      - 374,379
      - 4,558,728
-     - 155 s
+     - 157 s
 
 The pipeline model fires each distinct clock edge once, because a credit
 type is chosen only in the rules that use it. With ``LATE_RETRY_CHECK``
 set to false it reached 314,841 states, as many as the model had before
-the check was added, and passed in 154 s (its verifier run alone,
+the check was added, and passed in 122 s (its verifier run alone,
 on two threads).
 
 ``make -C model broken`` turns on one fault switch at a time and expects
@@ -172,6 +184,11 @@ the whole target takes about 2 minutes, most of it compiling:
    * - ``FAULT_NO_MARKER_WAIT``
      - the bridge takes requests at once after a core reset
      - tag reused while the far side holds it
+   * - ``FAULT_SENT_AT_STORE_READ``
+     - a write beat counts as sent when it is read from the store into the
+       packer
+     - invariant "a tag is free only when no beat of its write waits to
+       leave" failed
    * - ``RESET_WHILE_WAITING``
      - a second core reset while the marker is still out
      - marker returned while the link is up
@@ -189,6 +206,12 @@ the whole target takes about 2 minutes, most of it compiling:
      - the check reads the response flags but not the beat beside the
        RetryAck
      - late RetryAck taken or timely RetryAck dropped
+
+The invariant behind ``FAULT_SENT_AT_STORE_READ`` fires at the free
+itself. Without it the same switch ends in "tag reused while the far side
+holds it", after 85,927 states: a read from the same requester takes the
+freed tag, and its first issue reaches the far side while the old write
+still waits there for its beat.
 
 Counterexamples and their tests
 -------------------------------
@@ -230,6 +253,10 @@ that the testbench can replay it.
    * - A free and an allocation in one cycle lose the allocation's mark.
      - ``model_free_and_allocate.txt``
      - ``races``
+   * - A write's tag freed when its beat is read into the packer is taken
+       by a read whose first issue can leave ahead of the beat.
+     - ``model_sent_at_store_read.txt``
+     - ``tags`` (``write_tag_reuse``), ``random``
 
 Decisions the specification must state
 --------------------------------------
@@ -259,7 +286,12 @@ testbench follow them.
    ReadReceipt is not accepted for an entry that waits on a credit.
 5. Write data is released when the far side's DBIDResp has arrived and
    every beat (one or two, from Size) is in. A write's tag is freed when
-   its Comp has been forwarded and its data sent.
+   its Comp has been forwarded and every beat has been sent, and a beat
+   counts as sent only at the edge at which the adapter takes the chunk
+   that carries it in the data slot. A beat that has been read from the
+   store into the packer's data queue still holds its tag, because a first
+   issue on a reused tag would take the request slot and could leave
+   ahead of it.
 6. While the bridge waits for the returned marker it drops every received
    chunk, PCrdGrants included, and takes no request. A returned marker that
    arrives while the link is up is a protocol error, counted and dropped.
@@ -314,7 +346,12 @@ leave out:
   DBIDResp, then Comp), dataless requests, and the local completion of
   unsupported opcodes;
 - the mesh link layer, its credits and activation handshake, the AHB-Lite
-  registers and the packing of slots into chunks;
+  registers and the packing of slots into chunks (the message model keeps
+  the packer's data queue but sends each beat as a chunk of its own);
+- the hold of both mesh link directions in STOP after a core reset, which
+  depends on the edges at which the bridge samples
+  ``mesh_rxlinkactivereq`` and ``mesh_txlinkactiveack`` around its reset
+  synchronizer and so needs a model of the clock edges through the reset;
 - the response path and its 5-cycle bound, and stalls on
   ``d2d_rx_valid`` (the pipeline model takes at most one response per
   cycle and never stalls it);
@@ -332,11 +369,16 @@ leave out:
   same timing;
 - in the pipeline model, a beat in a chunk whose response slot holds a
   PCrdGrant or a completion, since only a RetryAck reads the beat;
+- in the pipeline model, write data and the transmit data slot. Every
+  entry is freed by its completion alone, so the rule that a write's tag
+  waits for its last beat to leave on the link is checked in the message
+  model only, without its cycle timing;
 - a late RetryAck after the completion, to a reissue or to a free tag, and
   a response after a RetryAck of its issue. The bridge drops these with
   the checks of the Interface chapter, which the pipeline model does
   not contain.
 
 The mesh link's credits, ENABLE and the link states lie outside both
-models, and the bench cases ``enable_stall`` and ``deactivate_race`` cover
-them (Verification).
+models. The bench cases ``enable_stall`` and ``deactivate_race`` cover
+them, and the bench run ``core_reset`` covers the hold in STOP after a
+core reset (Verification).

@@ -3,7 +3,7 @@
 BUILD := $(abspath $(CURDIR)/../build/model)
 THREADS := 2
 TIME_LIMIT := 300
-RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off
+RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --pack-state off
 CFLAGS := -std=c11 -O2 -mcx16
 
 MODELS := messages tracker_pipeline
@@ -13,6 +13,7 @@ BROKEN := \
   messages:FAULT_FREE_BEFORE_RECEIPT \
   messages:FAULT_EARLY_ORDERED_DBID \
   messages:FAULT_NO_MARKER_WAIT \
+  messages:FAULT_SENT_AT_STORE_READ \
   messages:RESET_WHILE_WAITING \
   tracker_pipeline:FAULT_LATE_CLEAR \
   tracker_pipeline:FAULT_FREE_WINS \

@@ -7,11 +7,13 @@ const
   LINES : 2;
   TYPES : 2;
   LINK_DEPTH : 2;
+  PACKER_DEPTH : 2;
 
   -- Set by the broken target to show that each check can fail.
   FAULT_EARLY_ORDERED_DBID : false;
   FAULT_FREE_BEFORE_RECEIPT : false;
   FAULT_NO_MARKER_WAIT : false;
+  FAULT_SENT_AT_STORE_READ : false;
 
   -- Set to let a core reset start while the bridge still waits for its marker.
   RESET_WHILE_WAITING : false;
@@ -62,7 +64,8 @@ type
     ctype : ctype_t;
     far_dbid : boolean;
     beats_in : beats_t;
-    beats_out : beats_t;
+    beats_read : beats_t;
+    beats_sent : beats_t;
     comp : boolean;
     receipt : boolean;
     beats_fwd : beats_t;
@@ -86,6 +89,14 @@ type
   queue_t : record
     count : 0..LINK_DEPTH;
     slot : array [0..LINK_DEPTH-1] of message_t;
+  end;
+
+  -- Write beats read from the store wait here until the adapter takes them.
+  -- Requests go onto the link directly and can pass them, as the request
+  -- slot can pass the packer's data queue.
+  packer_t : record
+    count : 0..PACKER_DEPTH;
+    slot : array [0..PACKER_DEPTH-1] of message_t;
   end;
 
   -- far link agent, one retry domain
@@ -112,6 +123,7 @@ var
   link : link_t;
   marker_pending : boolean;
   to_far : queue_t;
+  packer : packer_t;
   to_bridge : queue_t;
   far : array [tag_t] of far_entry_t;
   owed : array [ctype_t] of count_t;
@@ -185,8 +197,10 @@ end;
 procedure try_free(t : tag_t);
 var done : boolean;
 begin
-  if entry[t].kind = WRITE then
-    done := entry[t].comp & entry[t].beats_out = entry[t].beats;
+  if entry[t].kind = WRITE & FAULT_SENT_AT_STORE_READ then
+    done := entry[t].comp & entry[t].beats_read = entry[t].beats;
+  elsif entry[t].kind = WRITE then
+    done := entry[t].comp & entry[t].beats_sent = entry[t].beats;
   elsif entry[t].ordered & !FAULT_FREE_BEFORE_RECEIPT then
     done := entry[t].receipt & entry[t].beats_fwd = entry[t].beats;
   else
@@ -322,6 +336,8 @@ begin
   marker_pending := false;
   undefine to_far;
   to_far.count := 0;
+  undefine packer;
+  packer.count := 0;
   undefine to_bridge;
   to_bridge.count := 0;
   draining := false;
@@ -402,7 +418,8 @@ ruleset r : requester_t; x : txn_t; k : kind_t; o : boolean; b : size_t do
     if k = WRITE then
       entry[t].far_dbid := false;
       entry[t].beats_in := 0;
-      entry[t].beats_out := 0;
+      entry[t].beats_read := 0;
+      entry[t].beats_sent := 0;
       entry[t].comp := false;
     else
       entry[t].beats_fwd := 0;
@@ -439,12 +456,12 @@ ruleset r : requester_t; x : txn_t do
   end;
 end;
 
--- bridge releases write data
+-- link read of released write data into the packer
 ruleset t : tag_t do
-  rule "bridge sends write beat"
-    link = LINK_RUN & entry[t].busy & room(to_far)
+  rule "bridge reads write beat"
+    link = LINK_RUN & entry[t].busy & packer.count < PACKER_DEPTH
     & entry[t].kind = WRITE & entry[t].far_dbid
-    & entry[t].beats_in = entry[t].beats & entry[t].beats_out < entry[t].beats
+    & entry[t].beats_in = entry[t].beats & entry[t].beats_read < entry[t].beats
   ==>
   var m : message_t;
   begin
@@ -452,8 +469,30 @@ ruleset t : tag_t do
     m.op := WDATA;
     m.tag := t;
     m.ident := entry[t].owner;
-    push(to_far, m);
-    entry[t].beats_out := entry[t].beats_out + 1;
+    packer.slot[packer.count] := m;
+    packer.count := packer.count + 1;
+    entry[t].beats_read := entry[t].beats_read + 1;
+    try_free(t);
+  end;
+end;
+
+-- adapter takes the chunk that carries the oldest beat
+rule "bridge sends write beat"
+  packer.count > 0 & room(to_far)
+==>
+var t : tag_t;
+begin
+  t := packer.slot[0].tag;
+  push(to_far, packer.slot[0]);
+  for i : 0..PACKER_DEPTH-2 do
+    if i + 1 < packer.count then
+      packer.slot[i] := packer.slot[i + 1];
+    end;
+  end;
+  packer.count := packer.count - 1;
+  undefine packer.slot[packer.count];
+  if !FAULT_SENT_AT_STORE_READ then
+    entry[t].beats_sent := entry[t].beats_sent + 1;
     try_free(t);
   end;
 end;
@@ -482,6 +521,8 @@ begin
   for l : line_t do
     line_busy[l] := false;
   end;
+  undefine packer;
+  packer.count := 0;
   for c : ctype_t do
     bank[c] := 0;
   end;
@@ -803,9 +844,16 @@ invariant "a held line is marked busy"
     (entry[t].busy & !isundefined(entry[t].line)) -> line_busy[entry[t].line]
   end;
 
+-- write data
+invariant "a tag is free only when no beat of its write waits to leave"
+  forall i : 0..PACKER_DEPTH-1 do
+    i < packer.count
+    -> (entry[packer.slot[i].tag].busy & entry[packer.slot[i].tag].owner = packer.slot[i].ident)
+  end;
+
 -- deadlock
 liveness "every request completes"
-  link = LINK_RUN & !marker_pending & to_far.count = 0 & to_bridge.count = 0
+  link = LINK_RUN & !marker_pending & to_far.count = 0 & to_bridge.count = 0 & packer.count = 0
   & forall t : tag_t do !entry[t].busy & far[t].state = F_IDLE end
   & forall r : requester_t do forall x : txn_t do !txn[r][x].active end end
   & forall c : ctype_t do bank[c] = 0 & owed[c] = 0 & granted[c] = 0 end;
