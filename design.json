@@ -76,11 +76,11 @@
       "+test=partial",
       "+test=errors",
       "+test=races +also=deactivate_race",
-      "+test=core_reset",
+      "+test=core_reset +also=early_activation",
       "+test=fabric_reset",
       "+test=registers +also=enable_stall",
       "+test=random +seed=1",
-      "+test=tags"
+      "+test=tags +also=write_tag_reuse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,7 +21,9 @@ simulated nothing. TD1 to TD8 come from two readings of the plan's section
 on the tall derivative against the requirements, the locked limits and
 release 3.0's floorplan scripts and settings, before the derivative was
 built; each names the run that covers it, and the run record Tall
-derivative holds the figures.
+derivative holds the figures. FR5 and FR6 are faults of release 3.0's RTL that
+were seen at the ports in RTL simulation, with ``TRACKER_ENTRIES`` at 160
+and 256. They are fixed in the RTL of release 4.0.
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +410,34 @@ derivative holds the figures.
        the port list and fails any port without an edge.
      - The floorplan check on the derivative: 948 west, 1,028 east and 131
        north pins, every port on its edge in order
+   * - FR5
+     - After a core reset the mesh, reset with the bridge, raises
+       ``mesh_rxlinkactivereq`` at one of the first four ``clk_core``
+       edges after ``rst_core_n`` rises and keeps it high. The bridge
+       samples the two mesh inputs only after its domain reset, from copies
+       reset high, so it never sees them low together, and both directions
+       stay in STOP for good.
+     - serious
+     - Fixed in the RTL of release 4.0. The inputs are sampled at every
+       edge, the reset included, the first edge of each reset drops what
+       was seen before it, and a low pair at any later edge ends the hold
+       once the marker is back.
+     - ``early_activation``, a second test of ``core_reset`` (fails on
+       release 3.0's RTL for k = 1 to 4 and after a short pulse)
+   * - FR6
+     - With the adapter stalled, a write's entry completes when its last
+       beat is read from the write-data store, while the beat still waits
+       in the packer. Its tag is offered again, and a new request's first
+       issue on it leaves on the link before or beside the old write's last
+       beat, so the far side can take that beat as the new request's data.
+     - serious
+     - Fixed in the RTL of release 4.0. The packer reports each write beat
+       as the adapter takes its chunk, and the entry's sent flags, on which
+       it completes, are set from that. Tag and line are freed together,
+       so both wait for the adapter.
+     - ``write_tag_reuse``, a second test of ``tags``, and the reference
+       model's tag reuse check in every run (fails on release 3.0's RTL in
+       ``tags``, ``random`` and ``races``)
 
 Two smaller points went into the plan without a row. The reverse map's
 model states what a read returns when the same word is written in the same

@@ -508,8 +508,11 @@ reset marker (`Link reset marker`_), and ``mesh_rxlinkactivereq`` and
 ``mesh_txlinkactiveack`` have been seen low together at one ``clk_core``
 edge after ``rst_core_n`` falls, during the reset or after it. The bridge
 then raises ``mesh_txlinkactivereq`` and acknowledges
-``mesh_rxlinkactivereq`` when it rises. The mesh may raise
-``mesh_rxlinkactivereq`` at any edge after ``rst_core_n`` rises. The hold
+``mesh_rxlinkactivereq`` when it rises. With the request already high, both
+outputs are high by the third edge after the later of the edge that takes
+the returned marker and the edge at which the low pair is seen. The mesh
+may raise ``mesh_rxlinkactivereq`` at any edge after ``rst_core_n`` rises.
+The hold
 keeps the bridge from meeting a mesh that still runs on credits from before
 the reset.
 

@@ -929,9 +929,12 @@ Port budgets
 The inside figure is the period less the outside share and the setup
 uncertainty, and it must also hold the port register's clock to output or
 setup time. Every port is therefore registered within a few microns of its
-pin, ``d2d_tx_ready`` drives only the enables of the transmit register and
-its skid register, and each unit gates its handshake outputs from its own
-copy of the reset (`Resets and test`_).
+pin, and each unit gates its handshake outputs from its own copy of the
+reset (`Resets and test`_). ``d2d_tx_ready`` drives the enables of the
+transmit register and its skid register, and also the tracker's sent flags
+through a tag decode, since a write's tag must be offered again two cycles
+after the adapter takes its last beat (`Allocation`_). That path is the one
+long path from an input pin, and it stays within the inside figure above.
 
 Tracker size
 ~~~~~~~~~~~~
@@ -1446,8 +1449,12 @@ bounds. It drops and counts a late RetryAck by the rule of `Grant pick and
 reissue`_, and the bench compares its counts with RETRY_ACKS, REISSUES and
 PROTOCOL_ERRORS. Each run is selected by the plusarg ``+test=NAME`` and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. Every run checks the 7-edge grant to
-reissue and 5-edge response bounds on every transaction it makes. The runs
-together take under 40 s in Verilator.
+reissue and 5-edge response bounds on every transaction it makes, and
+checks that no first issue or local DBIDResp takes a tag whose last write
+still has a beat to send, that no first issue shares a chunk with the last
+beat of the write before it on its tag, and that a freed tag is not taken
+again within two edges of the event that freed it. The runs together take
+under 40 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -1507,7 +1514,8 @@ together take under 40 s in Verilator.
    * - ``random``
      - Random mix of every opcode, size, order, retries and grants, with
        random stalls on ``d2d_tx_ready``, ``d2d_rx_valid`` and the mesh
-       credits. Seed from a plusarg.
+       credits, and about 70 long transmit stalls of 2 to 24 cycles. Seed
+       from a plusarg.
    * - ``tags``
      - Two parts on one bring-up. First, reads hold tags 0 to 31 and
        full-line writes take every tag from 32 to 159, so tags 128 to 159
@@ -1521,10 +1529,12 @@ together take under 40 s in Verilator.
        alone as ``upper_tags`` and ``parked_order``.
 
 A run may add ``+also=NAME`` to run a second test after the first, from a
-new power-up. A bench has twelve runs at most, so the two cases below are
-part of the bench as second tests of ``registers`` and ``races``, run as
-``+test=registers +also=enable_stall`` and
-``+test=races +also=deactivate_race``. Each also runs alone as
+new power-up. A bench has twelve runs at most, so the four cases below are
+part of the bench as second tests, run as
+``+test=registers +also=enable_stall``,
+``+test=races +also=deactivate_race``,
+``+test=core_reset +also=early_activation`` and
+``+test=tags +also=write_tag_reuse``. Each also runs alone as
 ``+test=NAME``.
 
 .. list-table::
@@ -1545,9 +1555,28 @@ part of the bench as second tests of ``registers`` and ``races``, run as
        falls, at offsets swept around a measured credit latency until a
        credit is handed out in the last RUN cycle. The acknowledge may not
        fall while the mesh holds a credit.
+   * - ``early_activation``
+     - Design review FR5. With the link up and idle, ``rst_core_n`` falls
+       between edges and rises 12 cycles later, with the mesh reset
+       alongside. The mesh raises ``mesh_rxlinkactivereq`` just after edge
+       k from the rise, k from 1 to 5, one reset each, and once more with
+       k = 1 after a pulse shorter than one cycle. Both activation outputs
+       must be high by the third edge after the later of the marker's
+       return and the mesh inputs seen low together, and a write and a
+       read must then complete.
+   * - ``write_tag_reuse``
+     - Design review FR6. Write W takes tag T and has both beats in, the
+       adapter stalls while two reads fill the transmit and skid
+       registers, the far side's CompDBIDResp for T arrives and Comp is
+       forwarded, then write N arrives and the adapter resumes. Run from an
+       idle bridge and again with every other tag held by reads, so that N
+       must take T. N's first issue on T must leave at least two edges
+       after the chunk with W's last beat.
 
-Both cases failed on release 2.0's RTL and passed on revision 2.1's RTL
-and netlist (run record Revision 2.1). Every run checks that
+The first two cases failed on release 2.0's RTL and passed on revision
+2.1's RTL and netlist (run record Revision 2.1). The last two failed on
+release 3.0's RTL and pass on release 4.0's (run record Release 4.0). Every
+run checks that
 ``mesh_rxlinkactiveack`` never falls while the mesh holds a credit. The
 ``errors`` run sends its DAT flit without a credit in DEACTIVATE, where no
 DAT credit comes back. The bench does not check ``scan_out`` for unknown
@@ -1564,9 +1593,30 @@ runs every run of the bench section of ``design.json`` in the simulator, in
 four states, on the RTL with the SRAM models and with models of the kit
 cells that the RTL instantiates, which ``make`` generates from the kit's
 Liberty. It writes one log a run under ``build/checks/bench/`` and fails
-when any run fails. ``make bench-fails`` runs ``tags`` on a copy of
-the RTL whose tracker entry 136 never takes a second write beat, and passes
-only when that run fails.
+when any run fails. ``make bench-fails`` runs the bench on copies of the
+RTL with one fault each, from the patches in ``tests/cases/``, and passes
+only when each expected run fails with its expected error:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Patch
+     - Fault
+     - Runs that must fail
+   * - ``bench_second_beat_136``
+     - tracker entry 136 never takes a second write beat
+     - ``tags``
+   * - ``bench_early_activation``
+     - the mesh link samples its inputs only after the domain reset, from
+       copies reset high
+     - ``core_reset`` (``early_activation``)
+   * - ``bench_write_beat_fetched``
+     - a write beat counts as sent when it is read from the store
+     - ``tags`` (``write_tag_reuse``), ``random``, ``races``
+   * - ``bench_stop_hold_open``
+     - the STOP hold ends without the mesh seen stopped
+     - ``core_reset``
 
 Mutants without an effect at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -144,7 +144,20 @@ bench: $(BENCH_MODELS) $(BENCH_RTL) $(MACRO_MODELS) $(BENCH_FILES) tb/bench.f de
 	if [ -n "$$failed" ]; then echo "Bench: FAIL:$$failed"; exit 1; fi; \
 	echo "Bench: PASS"
 
-# The tags run on a copy of the RTL whose tracker entry 136 never takes a second write beat
+# $(call bench_fails_case,PATCH,RUNS,FAULT): the runs that match RUNS fail on a copy of the RTL with
+# tests/cases/PATCH.patch applied, each with its log in $(CHECKS)/PATCH/runs/RUN.log
+bench_fails_case = rm -rf $(CHECKS)/$(1) && mkdir -p $(CHECKS)/$(1) && cp -r rtl $(CHECKS)/$(1)/ && \
+  patch --batch --forward -p1 -d $(CHECKS)/$(1) < tests/cases/$(1).patch && \
+  if $(MAKE) --no-print-directory bench BENCH_SELECT='$(2)' BENCH_DIR=$(CHECKS)/$(1)/runs \
+      BENCH_RTL="$$(echo $(CHECKS)/$(1)/rtl/*.v)"; then echo "Bench passed an RTL with $(3)"; exit 1; fi
+
+# $(call bench_fails_line,PATCH,RUN,PATTERN,CHECK): that run's log has an error line matching PATTERN
+bench_fails_line = grep -q "^ERROR.*$(3)" $(CHECKS)/$(1)/runs/$(2).log || { echo "Bench missed $(4) in $(2)"; exit 1; }
+
+# The tags run on a copy of the RTL whose tracker entry 136 never takes a second write beat, then
+# three more faults: a mesh link that never sees a mesh stopped whose request rises in the first
+# edges after a core reset, write beats counted as sent when read from the store (so their tag is
+# offered again while they wait in the packer), and a STOP hold that ends without the mesh seen stopped
 bench-fails: $(CHECKS)/models/rtl_cells.v
 	rm -rf $(CHECKS)/bench_fails && mkdir -p $(CHECKS)/bench_fails
 	cp -r rtl $(CHECKS)/bench_fails/
@@ -152,9 +165,21 @@ bench-fails: $(CHECKS)/models/rtl_cells.v
 	@if $(MAKE) --no-print-directory bench BENCH_SELECT=tags BENCH_DIR=$(CHECKS)/bench_fails/runs \
 	    BENCH_RTL="$$(echo $(CHECKS)/bench_fails/rtl/*.v)"; then \
 	  echo "Bench passed an RTL that drops a write beat"; exit 1; fi
-	@grep -q "^ERROR.*did not drain" $(CHECKS)/bench_fails/runs/tags.log || \
+	@grep -q "^ERROR.*did not drain" $(CHECKS)/bench_fails/runs/tags*.log || \
 	  { echo "Bench missed the write that never completes"; exit 1; }
 	@echo "Bench failed on the dropped write beat, as it should"
+	@$(call bench_fails_case,bench_early_activation,early_activation,a link held in STOP after an early request)
+	@$(call bench_fails_line,bench_early_activation,core_reset_alsoearly_activation,early_activation.*expected both within,the activation bound)
+	@echo "Bench failed on the link held in STOP, as it should"
+	@$(call bench_fails_case,bench_write_beat_fetched,write_tag_reuse|random|races,a tag offered again before its write's beats leave)
+	@$(call bench_fails_line,bench_write_beat_fetched,tags_alsowrite_tag_reuse,has sent its last beat on the link,the tag reuse check)
+	@$(call bench_fails_line,bench_write_beat_fetched,tags_alsowrite_tag_reuse,N's first issue on tag,the write_tag_reuse bound)
+	@$(call bench_fails_line,bench_write_beat_fetched,random_seed1,in the same chunk as the last beat,the tag reuse check)
+	@$(call bench_fails_line,bench_write_beat_fetched,races_alsodeactivate_race,before the tag is offered again,the tag reuse check)
+	@echo "Bench failed on the tag offered again too early, as it should"
+	@$(call bench_fails_case,bench_stop_hold_open,core_reset,a STOP hold that ignores the mesh)
+	@$(call bench_fails_line,bench_stop_hold_open,core_reset_alsoearly_activation,were seen low together,the STOP hold check)
+	@echo "Bench failed on the STOP hold without the mesh seen stopped, as it should"
 
 # Placed cells by class, with the power and the setup paths of the sign-off run's parasitics and activity
 .PHONY: size-classes
