@@ -1708,6 +1708,21 @@ removes either term then survives every bench run. The terms stay, because
 they keep the rule of the Link activation table without that argument (Design
 review R10).
 
+*Allocation load of a tracker entry.* On release 4.0's RTL the control
+sample holds a mutant that sticks ``alloc_fire`` at 1 in the load of
+``arrived_r`` in ``c2c_tracker``, at line 319, for entry 159. The entry's
+flags are then cleared whenever the entry is the allocation candidate of
+the request's class, whether or not the request is allocated. A candidate
+is always a free tag, because the allocator builds it from the free tags
+with this cycle's allocation removed, and only an allocation makes a tag
+valid. The flags of a free entry are read only through terms gated by
+``valid_r``, and the entry's allocation loads them again. The mutant
+therefore changes no output. The same change applied by hand to every entry
+of a copy of the RTL passed every run of ``make bench``. With the new
+sample, ``signoff run --only coverage,mutants`` on release 4.0's RTL caught
+29 of 30 mutants and 19 of 20 control mutants, with this mutant and the
+response table's term as the survivors.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
