@@ -1,34 +1,34 @@
 name,figure,value
 maltese_c2c,bench_cycles,3288
 maltese_c2c,bench_link_gbps,67.84
-maltese_c2c,cell_area_um2,9854.32
+maltese_c2c,cell_area_um2,10049
 maltese_c2c,core_area_um2,33987
 maltese_c2c,die_area_um2,34873
 maltese_c2c,excepted_endpoints,850
 maltese_c2c,exceptions,15
-maltese_c2c,hold_slack_ns,0.004141
+maltese_c2c,hold_slack_ns,0.00562
 maltese_c2c,max_delays_ns,10.98
 maltese_c2c,period_ns,0.98
-maltese_c2c,power_mw,105.294
-maltese_c2c,setup_slack_ns,0.075409
-maltese_c2c,synth_cells,52000
-maltese_c2c,timed_endpoints,68028
-maltese_c2c,wire_length_um,692620
-maltese_c2c_1g06,bench_cycles,3294
+maltese_c2c,power_mw,106.323
+maltese_c2c,setup_slack_ns,0.073937
+maltese_c2c,synth_cells,52554
+maltese_c2c,timed_endpoints,69308
+maltese_c2c,wire_length_um,735949
+maltese_c2c_1g06,bench_cycles,3299
 maltese_c2c_1g06,bench_link_gbps,67.84
-maltese_c2c_1g06,cell_area_um2,9854.32
+maltese_c2c_1g06,cell_area_um2,10049
 maltese_c2c_1g06,core_area_um2,33987
 maltese_c2c_1g06,die_area_um2,34873
 maltese_c2c_1g06,excepted_endpoints,850
 maltese_c2c_1g06,exceptions,15
-maltese_c2c_1g06,hold_slack_ns,0.004141
+maltese_c2c_1g06,hold_slack_ns,0.00562
 maltese_c2c_1g06,max_delays_ns,10.943
 maltese_c2c_1g06,period_ns,0.943
-maltese_c2c_1g06,power_mw,108.069
-maltese_c2c_1g06,setup_slack_ns,0.038409
-maltese_c2c_1g06,synth_cells,52000
-maltese_c2c_1g06,timed_endpoints,68028
-maltese_c2c_1g06,wire_length_um,692620
+maltese_c2c_1g06,power_mw,109.112
+maltese_c2c_1g06,setup_slack_ns,0.036937
+maltese_c2c_1g06,synth_cells,52554
+maltese_c2c_1g06,timed_endpoints,69308
+maltese_c2c_1g06,wire_length_um,735949
 maltese_c2c_1g10,bench_cycles,3303
 maltese_c2c_1g10,bench_link_gbps,67.84
 maltese_c2c_1g10,cell_area_um2,9854.72
@@ -106,33 +106,33 @@ maltese_c2c_r21_1g06,timed_endpoints,68028
 maltese_c2c_r21_1g06,wire_length_um,692472
 maltese_c2c_tall,bench_cycles,3288
 maltese_c2c_tall,bench_link_gbps,67.84
-maltese_c2c_tall,cell_area_um2,10014.8
+maltese_c2c_tall,cell_area_um2,10168.5
 maltese_c2c_tall,core_area_um2,34012.2
 maltese_c2c_tall,die_area_um2,34898.7
 maltese_c2c_tall,die_height_to_width,2.47273
 maltese_c2c_tall,excepted_endpoints,850
 maltese_c2c_tall,exceptions,15
-maltese_c2c_tall,hold_slack_ns,0.005192
+maltese_c2c_tall,hold_slack_ns,0.006091
 maltese_c2c_tall,max_delays_ns,10.98
 maltese_c2c_tall,period_ns,0.98
-maltese_c2c_tall,power_mw,102.776
-maltese_c2c_tall,setup_slack_ns,0.085139
-maltese_c2c_tall,synth_cells,52000
-maltese_c2c_tall,timed_endpoints,68028
-maltese_c2c_tall,wire_length_um,613226
-maltese_c2c_tall_1g06,bench_cycles,3294
+maltese_c2c_tall,power_mw,103.942
+maltese_c2c_tall,setup_slack_ns,0.093356
+maltese_c2c_tall,synth_cells,52554
+maltese_c2c_tall,timed_endpoints,69308
+maltese_c2c_tall,wire_length_um,618090
+maltese_c2c_tall_1g06,bench_cycles,3299
 maltese_c2c_tall_1g06,bench_link_gbps,67.84
-maltese_c2c_tall_1g06,cell_area_um2,10014.8
+maltese_c2c_tall_1g06,cell_area_um2,10168.5
 maltese_c2c_tall_1g06,core_area_um2,34012.2
 maltese_c2c_tall_1g06,die_area_um2,34898.7
 maltese_c2c_tall_1g06,die_height_to_width,2.47273
 maltese_c2c_tall_1g06,excepted_endpoints,850
 maltese_c2c_tall_1g06,exceptions,15
-maltese_c2c_tall_1g06,hold_slack_ns,0.005192
+maltese_c2c_tall_1g06,hold_slack_ns,0.006091
 maltese_c2c_tall_1g06,max_delays_ns,10.943
 maltese_c2c_tall_1g06,period_ns,0.943
-maltese_c2c_tall_1g06,power_mw,105.457
-maltese_c2c_tall_1g06,setup_slack_ns,0.048139
-maltese_c2c_tall_1g06,synth_cells,52000
-maltese_c2c_tall_1g06,timed_endpoints,68028
-maltese_c2c_tall_1g06,wire_length_um,613226
+maltese_c2c_tall_1g06,power_mw,106.648
+maltese_c2c_tall_1g06,setup_slack_ns,0.056356
+maltese_c2c_tall_1g06,synth_cells,52554
+maltese_c2c_tall_1g06,timed_endpoints,69308
+maltese_c2c_tall_1g06,wire_length_um,618090
