@@ -29,21 +29,21 @@ maltese_c2c_1g06,setup_slack_ns,0.036937
 maltese_c2c_1g06,synth_cells,52554
 maltese_c2c_1g06,timed_endpoints,69308
 maltese_c2c_1g06,wire_length_um,735949
-maltese_c2c_1g10,bench_cycles,3303
+maltese_c2c_1g10,bench_cycles,3308
 maltese_c2c_1g10,bench_link_gbps,67.84
-maltese_c2c_1g10,cell_area_um2,9854.72
+maltese_c2c_1g10,cell_area_um2,10049.5
 maltese_c2c_1g10,core_area_um2,33987
 maltese_c2c_1g10,die_area_um2,34873
 maltese_c2c_1g10,excepted_endpoints,850
 maltese_c2c_1g10,exceptions,15
-maltese_c2c_1g10,hold_slack_ns,0.004141
+maltese_c2c_1g10,hold_slack_ns,0.005652
 maltese_c2c_1g10,max_delays_ns,10.909
 maltese_c2c_1g10,period_ns,0.909
-maltese_c2c_1g10,power_mw,110.881
-maltese_c2c_1g10,setup_slack_ns,0.033702
-maltese_c2c_1g10,synth_cells,52000
-maltese_c2c_1g10,timed_endpoints,68028
-maltese_c2c_1g10,wire_length_um,692636
+maltese_c2c_1g10,power_mw,111.959
+maltese_c2c_1g10,setup_slack_ns,0.031215
+maltese_c2c_1g10,synth_cells,52554
+maltese_c2c_1g10,timed_endpoints,69308
+maltese_c2c_1g10,wire_length_um,735974
 maltese_c2c_eco,bench_cycles,3294
 maltese_c2c_eco,bench_link_gbps,67.84
 maltese_c2c_eco,cell_area_um2,9811.64
