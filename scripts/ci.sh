@@ -41,7 +41,7 @@ bins_design_step() {
 
 step "lock and design of the other four configurations" bins_design_step
 step "own checks seen to fail on bad inputs" make check-slvt-fails check-outline-fails eco-check-caps-fails \
-  check-retimed-fails
+  check-retimed-fails bench-fails
 step "flow through global placement, floorplan check, equivalence" make ci-flow
 step "early sign-off on the placed layout" signoff_step --early build/flow/results/3_place.def
 step "tall derivative: floorplan to placement, outline and floorplan checks, each seen to fail" \
