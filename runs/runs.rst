@@ -414,6 +414,51 @@ after synthesis).
      - not run
      - 0
      - 9,854 and 10,015 (cells only)
+   * - `release_4_0`_, base (a3f3532)
+     - mended RTL, release 3.1's flow
+     - 5_1_grt
+     - +18.8
+     - 0
+     - -33.9 (before hold repair)
+     - 43
+     - not run
+     - 17,909
+   * - `release_4_0`_, base (a3f3532)
+     - the same run after routing
+     - 6_final
+     - +25.4 at 943 ps
+     - 0
+     - +5.0
+     - 43
+     - 0
+     - 18,084
+   * - `release_4_0`_, speed grade round 1 (a3f3532)
+     - setup repair at 909 ps, 20 ps margin
+     - round_1
+     - +20.9 at 909 ps (-8.7 before)
+     - 0
+     - +5.0
+     - not run
+     - 0
+     - 18,084
+   * - `release_4_0`_, tall derivative (a3f3532)
+     - mended RTL, arrangement C
+     - 6_final
+     - +40.9 at 943 ps
+     - 0
+     - +7.2
+     - 16
+     - 0
+     - 18,257
+   * - `release_4_0`_, record runs (a3f3532, working tree of bea1bfa)
+     - base full ``--record`` runs in a clean checkout, SIGNOFF PASS; derivative and speed grade ``--record --only``
+     - 6_final, eco_final
+     - +73.9, +36.9, +93.4, +56.4, +31.2 (sign-off)
+     - 0
+     - +5.6, +6.1 (sign-off)
+     - not run
+     - 0
+     - 10,049 and 10,168 (cells only)
 
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
@@ -430,3 +475,4 @@ after synthesis).
 .. _revision_2_1: revision_2_1.rst
 .. _release_3_0: release_3_0.rst
 .. _tall_derivative: tall_derivative.rst
+.. _release_4_0: release_4_0.rst
