@@ -5,14 +5,14 @@ Maltese-C2C is placed four times on each compute die, one for each
 die-to-die link, between the mesh and the die-to-die adapter. Its data ports
 are all on the north edge, the adapter's to the west and the mesh's to the
 east, so the adapter and the mesh stop must abut that edge in the bridge's
-bit order. Release 3.0 is handed over as two routed databases with the same
-pins, outline, macro placement, power grid and clock tree. The base is
-signed off at two periods, 980 ps for the 1.02 GHz bin and 943 ps for the
-1.06 GHz bin. The 1.10 GHz speed grade, at 909 ps, is made from the routed
-base by timing ECO and has the same netlist function (Bins and views). The
-RTL holds the fix of the mesh ingress that revision 2.1 made in metal
-(Changes from revision 2.1). A tall derivative of the same RTL, for a slot between the mesh to the
-west and the adapter to the east, has its own outline, pins and views
+bit order. Release 4.0 is handed over as two routed databases of the base
+with the same pins, outline, macro placement, power grid and clock tree. The
+base is signed off at two periods, 980 ps for the 1.02 GHz bin and 943 ps
+for the 1.06 GHz bin. The 1.10 GHz speed grade, at 909 ps, is made from the
+routed base by timing ECO and has the same netlist function (Bins and
+views). The RTL holds the fixes of Design review FR5 and FR6 (Changes from
+release 3.0). A tall derivative of the same RTL, for a slot between the mesh
+to the west and the adapter to the east, has its own outline, pins and views
 (The tall derivative). This chapter lists what the chip around the
 bridge must provide and what it receives. The ports, formats and behaviour
 themselves are in the Interface chapter.
@@ -91,8 +91,8 @@ nearest the mean (``-reference_pin``). The mesh and adapter shares are on
 covered under Test.
 
 The Liberty models carry the clock tree in their arcs. For planning the
-chip's tree, the mean arrival of each clock at the bridge's registers, from
-the clock pin at the slow corner, is:
+chip's tree, the mean arrival of each clock at the bridge's port registers,
+from the clock pin at the slow corner (the sign-off ``clocks`` check), is:
 
 .. list-table::
    :header-rows: 1
@@ -102,14 +102,11 @@ the clock pin at the slow corner, is:
      - ``clk_core``
      - ``clk_fabric``
    * - base (1.02 and 1.06 GHz bins)
-     - 316.7 ps
-     - 86.2 ps
+     - 333.7 ps
+     - 85.6 ps
    * - speed grade (1.10 GHz)
-     - 316.7 ps
-     - 86.2 ps
-   * - release 2.0 and revision 2.1, for comparison
-     - 347.6 ps
-     - 102.3 ps
+     - 333.7 ps
+     - 85.6 ps
 
 Resets
 ------
@@ -285,7 +282,7 @@ The block's static IR drop is held to 3% per rail, measured from these
 sites, with 3 mW charged to each of its ten SRAM macros. That is this
 level's share only: the drop from the package to the sites is the chip's
 and adds to it. The sign-off run of each bin measured the drop below (run
-record Release 3.0).
+record Release 4.0).
 
 .. list-table::
    :header-rows: 1
@@ -295,14 +292,14 @@ record Release 3.0).
      - VDD
      - VSS
    * - 1.02 GHz, base at 980 ps
-     - 2.47%
-     - 2.36%
+     - 2.46%
+     - 2.37%
    * - 1.06 GHz, base at 943 ps
-     - 2.52%
-     - 2.42%
+     - 2.51%
+     - 2.43%
    * - 1.10 GHz speed grade, 909 ps
-     - 2.57%
-     - 2.48%
+     - 2.56%
+     - 2.49%
 
 The figures are estimates, because the SRAM macros' Liberty is a typical
 view only. The run record Static IR drop of the power grid explains the
@@ -340,10 +337,10 @@ stand outside them too. In functional operation ``test_mode`` and
      - ``scan_in[15]``
      - ``scan_out[15]``
 
-The chain lengths are those of release 3.0's base layout
-(15,685 flops in all), and
+The chain lengths are those of release 4.0's base layout
+(16,005 flops in all), and
 the speed grade keeps them. The chains are stitched by location on the new
-placement, so their order differs from release 2.0's and test patterns
+placement, so their order differs from release 3.0's and test patterns
 must be generated again. The Specification (Resets and test) gives the
 stitching rules. In shift mode the scan ports have 2 ns of the 10 ns
 period outside the bridge. In functional mode they carry no function and
@@ -365,12 +362,12 @@ kit at the centroid of the registers of a region where late fixes are
 likely: the grant pick, the tracker entries, the tag allocator, the packer
 and the REQ ingress. The Specification (Spare cells) lists the kits. The
 table gives each centre in um from the die's lower left corner, as placed
-after global placement in the clean-checkout build of release 3.0's base.
+after global placement in the clean-checkout build of release 4.0's base.
 The placement stage writes the same table, with the cells by kind, to
 ``build/flow/reports/3_place_spares.txt`` (``flow/spares.tcl``), so it
 follows the layout as built.
 
-.. list-table:: Spare clusters of release 3.0's base
+.. list-table:: Spare clusters of release 4.0's base
    :header-rows: 1
    :widths: 26 14 20 20 20
 
@@ -381,98 +378,98 @@ follows the layout as built.
      - Cells
    * - ``tile_0_0``
      - grid
-     - 20.69
-     - 40.39
+     - 20.28
+     - 40.53
      - 20
    * - ``tile_1_0``
      - grid
-     - 56.39
-     - 47.02
+     - 54.57
+     - 46.31
      - 20
    * - ``tile_2_0``
      - grid
-     - 92.72
+     - 92.25
      - 50.90
      - 20
    * - ``tile_3_0``
      - grid
-     - 128.54
+     - 128.73
      - 56.90
      - 20
    * - ``tile_4_0``
      - grid
-     - 158.75
-     - 54.82
+     - 157.86
+     - 53.30
      - 20
    * - ``tile_6_0``
      - grid
-     - 238.94
-     - 54.67
+     - 240.17
+     - 55.05
      - 20
    * - ``tile_0_1``
      - grid
-     - 27.33
-     - 76.41
+     - 28.50
+     - 77.66
      - 20
    * - ``tile_1_1``
      - grid
-     - 55.95
-     - 85.91
+     - 53.83
+     - 85.90
      - 20
    * - ``tile_2_1``
      - grid
-     - 95.82
-     - 80.50
+     - 95.38
+     - 84.07
      - 20
    * - ``tile_3_1``
      - grid
-     - 128.86
-     - 87.43
+     - 128.96
+     - 87.23
      - 20
    * - ``tile_4_1``
      - grid
-     - 160.52
-     - 86.44
+     - 159.38
+     - 87.09
      - 20
    * - ``tile_5_1``
      - grid
-     - 204.37
-     - 91.51
+     - 203.87
+     - 88.19
      - 20
    * - ``tile_6_1``
      - grid
-     - 237.94
-     - 87.55
+     - 237.72
+     - 87.80
      - 20
    * - ``tile_7_1``
      - grid
-     - 270.08
-     - 97.28
+     - 270.53
+     - 99.92
      - 20
    * - ``grant_pick``
      - focus
-     - 53.11
-     - 83.80
+     - 49.80
+     - 87.12
      - 57
    * - ``tracker``
      - focus
-     - 138.54
-     - 81.52
+     - 136.52
+     - 81.97
      - 57
    * - ``tag_alloc``
      - focus
-     - 130.79
-     - 85.96
+     - 120.73
+     - 85.82
      - 57
    * - ``packer``
      - focus
-     - 55.47
-     - 51.49
+     - 54.44
+     - 51.28
      - 57
    * - ``req_ingress``
      - focus
-     - 84.78
-     - 72.29
+     - 83.22
+     - 68.83
      - 57
    * - total
      -
@@ -527,7 +524,7 @@ current commit with that revision, and release 2.1's commit holds them.
 Bins and views
 --------------
 
-Release 3.0 ships in three bins from two databases. The base database is
+Release 4.0 ships in three bins from two databases of the base. The base database is
 signed off twice, at 980 ps for the 1.02 GHz bin and at 943 ps for the
 1.06 GHz bin, each with its own constraints and views. The 1.10 GHz speed
 grade is a database of its own, made from the routed base by timing ECO
@@ -606,13 +603,13 @@ the Liberty library names tell them apart (``maltese_c2c_SS``,
 The speed grade's rounds only resize cells, swap their Vt, add buffers and
 move cells. The logic, the macros, the pins, the power grid and the clock
 tree stay the base's, at most 5% of the instances may change across all
-rounds, and at most 28% of the cells may be SLVT. Its one round resized
-130 cells and moved 8 (the sign-off ``frozen`` check's counts), and the
-router swapped pins on 41 cells; ``make eco-check-caps`` counts 174 of
-63,500 instances changed, 0.27% (130 resized, 4 moved, 40 with only their
-pins swapped), and 2.51% of its cells are SLVT. The speed grade comes with its record of rounds, which
-gives WNS, TNS, hold slack and changed instances for each round (run record
-Release 3.0).
+rounds, and at most 28% of the cells may be SLVT. Its one round changed
+no logic, port, pin, pin order, outline or clock tree item (the sign-off ``frozen`` check's counts);
+``make eco-check-caps`` counts 192 of 64,561 instances changed, 0.30%
+(141 resized or Vt swapped, 1 moved, 50 with only their pins swapped), and
+3.88% of its cells are SLVT. The speed grade comes with its record of
+rounds, which gives WNS, TNS, hold slack and changed instances for each
+round (run record Release 4.0).
 
 The views are written from the routed database by ``flow/views.tcl``: the
 abstract, the netlist and the SDC of both modes in one session, and the
@@ -642,85 +639,74 @@ names of the tables above. The script itself reads the same settings from
 The README states whether each bin is signed off, and lists any check that
 is still open with its figure and cause.
 
-Changes from revision 2.1
--------------------------
+Changes from release 3.0
+------------------------
 
-Release 3.0 has revision 2.1's function. The fix of Design review FR1 and
-FR2, which revision 2.1 made in metal on three spare cells, is now part of
-the RTL, so nothing changes at the ports and registers. A chip that moves
-from release 2.0 sees the two differences that the Interface chapter lists
-under Releases 2.0 and earlier.
+Release 4.0 fixes two faults of release 3.0's RTL (Design review FR5 and
+FR6), which releases 3.0 and 3.1 carry:
 
-The layout is new. The netlist is synthesized again from the RTL and placed
-and routed anew, so every layer of the GDS differs from release 2.0's and
-revision 2.1's, and a tape-out of release 3.0 needs a full mask set.
-Revision 2.1 kept release 2.0's base layers and its M8 and M9, and changed
-only M1 to M7 and V1 to V6.
+* After a core reset, a mesh that raised ``mesh_rxlinkactivereq`` at one of
+  the first four ``clk_core`` edges after ``rst_core_n`` rose left the link
+  in STOP for good. The mesh may now raise it at any edge after
+  ``rst_core_n`` rises (Interface chapter, Link activation).
+* With ``d2d_tx_ready`` held low, a write's tag could be offered again while
+  its last beat still waited in the packer, so a new request's first issue
+  on that tag could leave on the link ahead of the beat. A beat now counts
+  as sent only when the adapter takes its chunk, and the tag and line wait
+  for it (Interface chapter, Write without Order).
 
-The outline, the pins and their order and shapes, the macro placement and
-the power grid come from the same scripts as release 2.0's and equal them.
-In release 3.0's routed DEF, the die area, the rows and the whole PINS
-section (names, order, layers and shapes of all 2,109 pins) are
-byte-identical to release 2.0's, no macro moved and every special net of
-the grid is identical (run record Release 3.0, section Boundary against
-release 2.0). A top floorplan and power plan made for release 2.0 or
-revision 2.1 therefore take release 3.0 as they are, and the LEF abstract keeps its pins and
-obstructions, apart from the routing under them.
+Nothing else changes at the ports and registers. The layout is new: the
+netlist is synthesized again and placed and routed anew, so every layer of
+the GDS differs from release 3.0's and 3.1's, and a tape-out of release 4.0
+needs a full mask set. The outline, the pins and their order and shapes,
+the macro placement and the power grid come from the same scripts and
+settings as before: the pin tables written from the new routed DEF files
+(``make pin-order``, with every pin's layer and position) equal release
+3.1's, and the floorplan check passes on the derivative. A top floorplan
+and power plan made for release 3.0 or 3.1 therefore take release 4.0 as
+they are, and the LEF abstracts keep their pins and obstructions, apart from
+the routing under them.
 
 These items change:
 
-* Timing views. The clock tree is new, and so are the arrivals under
-  Boundary timing and the Liberty models, SPEF and SDC of every bin. If
-  your top was balanced against revision 2.1's or release 2.0's models,
-  time it again with the new ones.
-* The 1.06 GHz bin. The flow now targets 943 ps, so the base meets that
-  period itself with margin, and the 1.02 and 1.06 GHz bins share one
-  database and one GDS. In release 2.0 this bin was a second database made
-  by timing ECO, and revision 2.1 was one layout signed off at both
-  periods. The 1.06 GHz views keep their name, ``maltese_c2c_1g06``, and
-  now lie in ``build/bins/1g06/views/``.
-* The 1.10 GHz speed grade. It is new, made by timing ECO rounds on the
-  routed base (Bins and views), and its views, ``maltese_c2c_1g10``, lie
-  in ``build/eco/views/``, where release 2.0's 1.06 GHz views used to be.
-* Spare cells. All 565 are free. They are placed again by the same rules
-  around the new placement, so their centres differ from release 2.0's even
-  where a cluster keeps its name, and a fix planned on release 2.0's spares
-  must be mapped again (Spare cells).
-* Scan chains. They are stitched again on the new placement, so their
-  order is new, and Test gives their lengths.
-* Cell count and power. The base holds
-  63,490
-  placed cells against 62,731 in release 2.0's base and revision 2.1, and
-  the workload power at TT is
-  105.3 mW at 980 ps (108.1 mW at 943 ps)
-  against 105.0 mW in release 2.0's base (estimates, as the SRAM figures
+* Timing views. The clock trees are built again, and so are the arrivals
+  under Boundary timing and the Liberty models, SPEF and SDC of every bin.
+  Time your top again with the new ones.
+* Spare cells. All are free. They are placed again by the same rules around
+  the new placement, so their centres differ from release 3.0's (Spare
+  cells), and the derivative has 585 in 20 clusters.
+* Scan chains. They are stitched again on the new placement, so their order
+  is new, and Test gives their lengths.
+* Cell count and power. The base holds 64,551 placed cells against 63,490
+  in release 3.0, and the workload power at TT is 106.3 mW at 980 ps
+  (109.1 mW at 943 ps) against 105.3 mW (estimates, as the SRAM figures
   are).
 
-.. list-table:: Sign-off timing, slack in ps (run records Revision 2.1 and Release 3.0)
+.. list-table:: Sign-off timing, slack in ps (run records Release 3.0 and Release 4.0)
    :header-rows: 1
    :widths: 34 33 33
 
    * - Bin
-     - Revision 2.1
      - Release 3.0
+     - Release 4.0
    * - 1.02 GHz, setup at SS
-     - +44.9
      - +75.4
+     - +73.9
    * - 1.02 GHz, hold at FF
-     - +4.6
      - +4.1
+     - +5.6
    * - 1.06 GHz, setup at SS
-     - +7.9
      - +38.4
+     - +36.9
    * - 1.06 GHz, hold at FF
-     - +4.6
      - +4.1
+     - +5.6
    * - 1.10 GHz, setup at SS
-     - no such bin
      - +33.7
+     - +31.2 ps
    * - 1.10 GHz, hold at FF
-     - no such bin
      - +4.1
+     - +5.7 ps
 
 The Specification (History of releases) says what each earlier release
 changed.
@@ -728,7 +714,7 @@ changed.
 The tall derivative
 -------------------
 
-The tall derivative is the same RTL (frozen at 231fab7), constraints,
+The tall derivative is the same RTL (frozen at 4abcbfa), constraints,
 clocks, modes, port budgets and limits in an outline turned on end, for a
 die on which the bridge stands between the mesh, to its west, and the
 die-to-die adapter, to its east. Its data flows across the block's width
@@ -742,7 +728,7 @@ outline, pin places and power feed.
    :widths: 22 39 39
 
    * - Item
-     - Base (release 3.0)
+     - Base
      - Tall derivative
    * - Die
      - 293.544 x 118.800 um
@@ -850,12 +836,12 @@ base's. These differ:
 * Scan chains are stitched on the derivative's placement, still 16 chains
   with chain 15 on ``clk_fabric``; their order and lengths are its own.
 * Spare cells follow the base's rules with the grid turned with the
-  outline (2 columns by 8 rows of tiles): 16 grid clusters of the 20-cell
-  kit and the five focus clusters of the 57-cell kit, 605 cells in all,
+  outline (2 columns by 8 rows of tiles): 15 grid clusters of the 20-cell
+  kit and the five focus clusters of the 57-cell kit, 585 cells in all,
   named as in Spare cells.
-* Cell count, power and IR drop are the derivative's own: 65,455 placed
-  cells, 102.8 mW at 980 ps and 105.5 mW at 943 ps at TT (estimates),
-  setup +85.1 ps and +48.1 ps and hold +5.2 ps at sign-off (README,
+* Cell count, power and IR drop are the derivative's own: 65,965 placed
+  cells, 103.9 mW at 980 ps and 106.6 mW at 943 ps at TT (estimates),
+  setup +93.4 ps and +56.4 ps and hold +6.1 ps at sign-off (README,
   Targets and results).
 
 Open items
@@ -874,11 +860,11 @@ Open items
   72 of the die's 360 windows,
   as the command samples them, and the markers in the rules that stock
   blocks also break
-  (70,857 markers in 16 rules on release 3.0's base)
+  (72,595 markers in 18 rules on release 4.0's base)
   are not judged. The two rules that release 2.0's sample added,
   LIG.SDT.S.8 and V1.S.4, come from the layout of the reset synchronizer's
   ``DFFASRHQNx1`` cells (run record DRC stock rules new in release 2.0).
-  Release 3.0 places the same cells, but its sample of windows misses
+  Release 3.0 places the same cells, but its sample of windows missed
   them.
 * The timing models do not change when the clock ports lose their driving
   cell: the model writer leaves driving cells out, and its arcs are tables

@@ -1293,25 +1293,29 @@ the RTL as built.
 RTL freeze
 ----------
 
-The RTL of release 3.0 is frozen at commit 231fab7. It is release 2.0's RTL,
-frozen at commit c7ec15e, with the fix of Design review FR1 and FR2 that
-revision 2.1 made in metal: ENABLE withholds REQ credits only, and the
-inbound mesh link leaves DEACTIVATE only once no credit was handed out in the
-cycle before. The testbench passes all 12 runs on this RTL, with the two
-cases of the fix as second tests of ``registers`` and ``races``.
+The RTL of release 4.0 is frozen at commit 4abcbfa. It is release 3.0's RTL,
+frozen at commit 231fab7, with the fixes of Design review FR5 and FR6: the
+mesh link samples its two handshake inputs through the reset, and a write
+beat counts as sent when the adapter takes its chunk (`Allocation`_). The
+testbench passes all 12 runs on this RTL, with the two cases of the fixes as
+second tests of ``core_reset`` and ``tags``.
 
-No RTL change for speed was made before the freeze. The first base placed
-and routed for 943 ps was timed at 909 ps, the 1.10 GHz speed grade's
-period, and no endpoint failed there on the flow's extracted parasitics
-(run record Release 3.0, section Speed grade assessment before the freeze),
-so no class of path needs a repair beyond the rules of a timing ECO. The
-final base missed 909 ps by 6.7 ps on one endpoint in the flow, and by
-none at sign-off, and one ECO round closed it with 0.22% of the
-instances.
+Release 3.0's RTL, frozen at commit 231fab7, is release 2.0's RTL with the
+fix of Design review FR1 and FR2 that revision 2.1 made in metal: ENABLE
+withholds REQ credits only, and the inbound mesh link leaves DEACTIVATE only
+once no credit was handed out in the cycle before.
 
-From the freeze on, an RTL change needs a reason from a sign-off report, a
+No RTL change for speed was made before either freeze. Release 3.0's first
+base placed and routed for 943 ps was timed at 909 ps, the 1.10 GHz speed
+grade's period, and no endpoint failed there on the flow's extracted
+parasitics (run record Release 3.0, section Speed grade assessment before
+the freeze), so no class of path needs a repair beyond the rules of a timing
+ECO. Release 4.0's base missed 909 ps by 8.7 ps in the flow before its
+round, and one ECO round closed it (run record Release 4.0).
+
+From a freeze on, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, named in its commit message. The outline
-stays that of release 1.0 for every netlist (`Floorplan`_).
+stays that of release 1.0 for every netlist of the base (`Floorplan`_).
 
 Release 2.0's RTL was frozen at commit c7ec15e, which made the late
 RetryAck check (`Grant pick and reissue`_) and the removal of two pieces of
@@ -1369,6 +1373,13 @@ off.
        the tall derivative: the same RTL in an outline turned on end,
        implemented for 943 ps and signed off at 980 ps and at 943 ps (run
        record Tall derivative).
+   * - 4.0
+     - 1ae6525
+     - The base, the 1.10 GHz speed grade and the tall derivative, all
+       built again from the RTL frozen at commit 4abcbfa, which fixes
+       Design review FR5 and FR6, with release 3.1's flow, constraints,
+       limits and floorplans. Signed off at 980 ps and 943 ps (base and
+       derivative) and 909 ps (speed grade) (run record Release 4.0).
 
 Release 1.0 lacks the late RetryAck check. While the entry is not complete
 it takes a RetryAck that follows a response of its issue as for a first
@@ -1436,6 +1447,14 @@ plan, macro arrangement, bump sites, spare grid and clock entry are the
 derivative's own and stand in a settings file of their own, beside the
 base's, which the same scripts read. Release 3.0's base and speed grade
 build unchanged from the same commit.
+
+Release 4.0 changes the RTL, so every database is new and a tape-out of any
+of them needs a full mask set. Releases 3.0 and 3.1 carry FR5 and FR6. With
+their databases, a mesh must raise ``mesh_rxlinkactivereq`` no earlier than
+the fifth ``clk_core`` edge after ``rst_core_n`` rises, or the link stays
+down until the next core reset. While ``d2d_tx_ready`` is held low, a new
+request's first issue can leave on the link ahead of an old write's last
+beat on the same tag, which can corrupt or lose that write's data.
 
 
 Verification

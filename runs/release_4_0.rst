@@ -231,5 +231,42 @@ tree's layouts, which equal the clean checkout's:
                           bench FAIL on the bench before c7206c5: the second power-up of
                           tags polled the fabric before its reset ended
 
-The release run of all five configurations is running in a fresh clean checkout of 1ae6525; this
-section gives its result when it ends.
+**Release run.** In a fresh clean clone of c7206c5 beside the locked folder (build under
+``build/``), ``make FLOORPLAN=base floorplan-build`` and ``make FLOORPLAN=tall floorplan-build``
+ran side by side and then each floorplan's ``floorplan-checks`` (all passed, the equivalence
+proofs EQUIVALENT). The clone was brought to bea1bfa, which adds the base's and the derivative's
+figures to ``runs/signoff.csv`` and the pictures, and ``make signoff-only SIGNOFF_ARGS=--release
+SIGNOFF_PARALLEL=3 SIGNOFF_CORES=5 SIGNOFF_STAGGER_S=300`` started. Commit 1ae6525, which adds only
+the speed grade's figures, was pulled into the clone 15 minutes later, before the speed grade's
+run started, so every record check read 1ae6525's file. The run took 193 minutes. Three runs at a time kept the whole within the session;
+a 16 GB swap file guarded the memory, and up to 6 GB of it was used. Every DEF and GDS equals the
+hashes above. All five ended SIGNOFF PASS with the release bars:
+
+.. code-block:: text
+
+   maltese_c2c            SIGNOFF PASS  29 checks, record 17 of 17; setup +73.9 ps, hold +5.6 ps; IR 2.46% / 2.37%
+   maltese_c2c_1g06       SIGNOFF PASS  29 checks, record 17 of 17; setup +36.9 ps, hold +5.6 ps; IR 2.51% / 2.43%
+   maltese_c2c_tall       SIGNOFF PASS  29 checks, record 18 of 18; setup +93.4 ps, hold +6.1 ps; IR 2.44% / 2.31%
+   maltese_c2c_tall_1g06  SIGNOFF PASS  29 checks, record 18 of 18; setup +56.4 ps, hold +6.1 ps; IR 2.50% / 2.37%
+   maltese_c2c_1g10       SIGNOFF PASS  30 checks (frozen 6 of 6, 0 changes), record 17 of 17;
+                          setup +31.2 ps, hold +5.7 ps; 112.0 mW; IR 2.56% / 2.49%
+   mutants (each)         29 of 30, 19 of 20 (the response table's term and the tracker's
+                          allocation load of entry 159 survive)
+   rtl                    9,189 of 29,587 points (base) and 9,195 of 29,557 (derivative, speed
+                          grade) rest on 20,000 random cycles
+   drc                    72,595 (base), 67,050 (derivative) and 72,586 (speed grade) markers in
+                          18, 19 and 18 stock rules, not judged
+   not applicable in all five: rebuilt, antenna (the kit has no rules), levels, faults; frozen in the
+   four that freeze nothing
+
+The new bench ran in every configuration's ``bench``, ``coverage``, ``mutants`` and ``gatesim``
+(the bench on the synthesized and final netlists from four starts each).
+
+CI (``.ci/run``) in a clean clone of b9e0807 with an empty HOME, at low priority beside the release
+run: 6 passed, 0 failed, 2,607 s. Its failure-case step now includes ``make bench-fails``, whose four
+faults each failed as expected.
+
+What was not run or not judged: the DRC deck ran on 72 of the die's 360 windows and its markers in
+the stock rules are not judged, and their rules were not compared one by one with release 3.0's;
+the speed grade was not simulated at 909 ps (its throughput is scaled from the bench at 1.06 GHz);
+the placed cells by class were not counted; figures through the SRAMs are estimates.

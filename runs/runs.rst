@@ -459,7 +459,15 @@ after synthesis).
      - not run
      - 0
      - 10,049 and 10,168 (cells only)
-
+   * - `release_4_0`_, release run (1ae6525), ``--release``
+     - all five configurations from a fresh clean checkout, SIGNOFF PASS on each
+     - 6_final, eco_final
+     - +73.9, +36.9, +93.4, +56.4, +31.2 (sign-off)
+     - 0
+     - +5.6, +6.1, +5.7 (sign-off)
+     - not run
+     - 0
+     - 10,049 and 10,168 (cells only)
 .. _cts_macro_clocks: cts_macro_clocks.rst
 .. _channels: channels.rst
 .. _route_markers: route_markers.rst
