@@ -1386,7 +1386,11 @@ alone`_.
 With ``test_mode`` high the reset pins reset the logic directly, without
 the synchronizers. The copies of the last synchronizer flop that gate the
 port handshake outputs are scan flops and still follow the synchronizer, so
-the handshake outputs keep the timing stated above.
+the handshake outputs are held low over the same edges as stated above. The
+logic behind them is out of reset from the first edge after the input
+rises, so ``d2d_rx_ready`` and ``d2d_tx_valid`` (the link reset marker)
+rise at the fourth ``clk_core`` edge after the input rises, and a chunk can
+move at the fifth.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
