@@ -1387,10 +1387,14 @@ With ``test_mode`` high the reset pins reset the logic directly, without
 the synchronizers. The copies of the last synchronizer flop that gate the
 port handshake outputs are scan flops and still follow the synchronizer, so
 the handshake outputs are held low over the same edges as stated above. The
-logic behind them is out of reset from the first edge after the input
-rises, so ``d2d_rx_ready`` and ``d2d_tx_valid`` (the link reset marker)
-rise at the fourth ``clk_core`` edge after the input rises, and a chunk can
-move at the fifth.
+logic behind them is reset at each edge of its clock at which the input is
+low, so a pulse that spans no edge does not reset it, and it is out of reset
+from the first edge after the input rises. ``d2d_rx_ready`` rises at the
+fourth ``clk_core`` edge after the input rises, and a chunk can move at the
+fifth. ``d2d_tx_valid`` offers the link reset marker from the fourth edge
+only if the pulse spans a ``clk_core`` edge and ``d2d_tx_ready`` is low at
+the second to fourth edges after the input rises. Otherwise the marker is
+not offered.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
